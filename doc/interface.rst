@@ -1,0 +1,336 @@
+Kayagum-SAR interface specification
+===================================
+
+Kayagum-SAR is one node of a slotted ring. Every ring_clk cycle one
+128-bit word passes through it, and four words make a slot. The node
+forwards slots on a fixed-latency transit path, removes the cells that
+are addressed to it into a reassembly buffer, and fills empty slots with
+cells cut from the packets that the MAC sends. This document gives what
+is seen at the ports and registers, complete enough to verify from.
+
+Ports
+-----
+
+All buses are little-endian in their bit numbering. Inputs are sampled on
+the rising edge of the clock in the last column.
+
+============================  ===  ======  =========================================  ========
+Port                          Dir  Width   Function                                   Clock
+============================  ===  ======  =========================================  ========
+rx_clk                        in   1       forwarded receive clock, 75 MHz
+rx_rst_n                      in   1       receive-side reset, active low
+rx_data                       in   128     ring word                                  rx_clk
+rx_start                      in   1       marks word 0 of a slot                     rx_clk
+tx_data                       out  128     ring word                                  ring_clk
+tx_start                      out  1       marks word 0 of a slot                     ring_clk
+ring_clk                      in   1       main clock, 75 MHz
+hclk                          in   1       ring_clk divided by 2, edges aligned
+scan_clk                      in   1       scan shift clock, 20 MHz
+ring_rst_n                    in   1       ring_clk domain reset, active low
+hrst_n                        in   1       hclk domain reset, active low
+port_clk                      in   1       MAC clock, 62.5 MHz
+port_rst_n                    in   1       port_clk domain reset, active low
+s_axis_tdata                  in   64      packet data, byte 0 in bits 7:0           port_clk
+s_axis_tkeep                  in   8       byte enables                              port_clk
+s_axis_tlast                  in   1       last beat of a packet                     port_clk
+s_axis_tvalid                 in   1                                                 port_clk
+s_axis_tready                 out  1                                                 port_clk
+s_axis_tdest                  in   5       destination node                          port_clk
+s_axis_tuser                  in   2       class                                     port_clk
+m_axis_tdata                  out  64      packet data, byte 0 in bits 7:0           port_clk
+m_axis_tkeep                  out  8       byte enables                              port_clk
+m_axis_tlast                  out  1       last beat of a packet                     port_clk
+m_axis_tvalid                 out  1                                                 port_clk
+m_axis_tready                 in   1                                                 port_clk
+m_axis_tid                    out  5       source node                               port_clk
+m_axis_tuser                  out  3       bits 1:0 class, bit 2 packet cut          port_clk
+ahb_hsel                      in   1       AHB-Lite slave select                     hclk
+ahb_haddr                     in   12      byte address                              hclk
+ahb_htrans                    in   2                                                 hclk
+ahb_hwrite                    in   1                                                 hclk
+ahb_hsize                     in   3                                                 hclk
+ahb_hwdata                    in   32                                                hclk
+ahb_hready                    in   1                                                 hclk
+ahb_hreadyout                 out  1                                                 hclk
+ahb_hrdata                    out  32                                                hclk
+ahb_hresp                     out  1       0 OKAY, 1 ERROR                           hclk
+scan_mode                     in   1       selects scan_clk onto all four trees
+scan_en                       in   1       scan shift enable                         scan_clk
+scan_in                       in   16      chain inputs                              scan_clk
+scan_out                      out  16      chain outputs                             scan_clk
+============================  ===  ======  =========================================  ========
+
+Slot and cell format
+--------------------
+
+A slot is four words, word 0 first, marked by ``rx_start`` or ``tx_start``.
+Word 0 carries the 64-bit header in bits 127:64 and payload bytes 0 to 7 in
+bits 63:0. Words 1 to 3 carry payload bytes 8 to 55. Payload byte ``8k+j``
+of a cell (``k`` = 0 to 6, ``j`` = 0 to 7) lies in bits ``8j+7:8j`` of the
+64-bit half that holds it, where half 0 is word 0 bits 63:0, half 1 is
+word 1 bits 63:0, half 2 is word 1 bits 127:64, and so on to half 6, word 3
+bits 127:64. Half ``k`` is beat ``k`` of the cell on AXI4-Stream.
+
+=========  =========  ===============================================================
+Bits       Field      Meaning
+=========  =========  ===============================================================
+127        full       the slot carries a cell
+126        token      the fairness token rides on this slot
+125        monitor    set by the token master on every full slot that it forwards
+124:120    source     node ID of the sender
+119:115    dest       node ID of the receiver
+114:113    class      traffic class, from s_axis_tuser
+112:105    sequence   per source, destination and class, modulo 256
+104        first      first cell of a packet
+103        last       last cell of a packet
+102:97     length     payload bytes in this cell, 1 to 56
+96:88      reserved   sent as zero, ignored on receipt
+87:72      pcrc       payload CRC
+71:64      crc        header CRC
+=========  =========  ===============================================================
+
+The header CRC is CRC-8 with the polynomial x^8 + x^2 + x + 1, a start
+value of zero and no final inversion, over bits 127:72, most significant
+bit first. It is linear, so setting or clearing the token or monitor bit
+changes it by a constant.
+
+The payload CRC is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1 and a
+start value of 16'hFFFF, taken over the seven 64-bit halves in the order
+0 to 6, each half most significant bit first. Bytes beyond ``length`` are
+sent as zero and are covered.
+
+An empty slot has ``full`` clear. Its word 0 is fixed: every header bit is
+zero except ``token``, and the CRC is filled in (8'h00 with the token
+clear, 8'h45 with it set). Its words 1 to 3 are zero.
+
+Ring receive and slot framing
+-----------------------------
+
+The node registers ``rx_data`` and ``rx_start`` at the pins on every
+rx_clk edge and writes each word into a 16-entry elastic buffer. The
+ring_clk side keeps its own slot counter, which runs freely in steps of
+four words. It starts reading (the buffer locks) on the first entry that
+has ``rx_start`` set while the buffer holds at least 8 words, at the point
+where the word lands in the read register as the counter's word 0. Up to
+three more words can wait for that phase, which is why the buffer holds
+16. Reading then continues one word per cycle.
+
+Before lock, the node behaves as if it received empty slots with the token
+clear on its own counter. At each word 0 that it reads the node checks the
+buffer's fill:
+
+* under 4 words: it reads nothing for four cycles and treats that gap as
+  one empty slot with the token clear;
+* over 12 words, and the slot at the read pointer is empty with the token
+  clear: it skips that slot;
+* a word that arrives as word 0 without ``rx_start``, or one with
+  ``rx_start`` in another position: it unlocks and locks again as above.
+
+Each of the three counts one elastic slip. A slot is never repeated.
+``STATUS.FILL`` shows the fill seen at the last word 0, in words.
+
+Node transit
+------------
+
+From the elastic-buffer read register, a word reaches the transmit pins
+three ring_clk cycles later: the classify register, the access register
+and the transmit register. ``tx_start`` marks word 0 on the counter's
+framing, so the transmitted slots are framed by the node's own counter
+whether or not it has locked.
+
+Slot access decision
+--------------------
+
+The decision is taken on word 0 of every slot and applies to its four
+words. "Enabled" means ``CTRL.ENABLE`` set. The cases are taken in order,
+and the first that matches decides:
+
+1. The header CRC is wrong. The slot leaves empty with the token clear, so
+   a token that it carried is lost. It counts a header CRC error.
+2. The slot arrives empty. It passes, or takes a staged cell.
+3. The node is enabled, the slot is full, and ``dest`` equals
+   ``NODE_ID``. The cell is removed into the reassembly buffer, and the
+   slot may take a staged cell.
+4. The node is enabled, the slot is full, ``source`` equals ``NODE_ID`` and
+   ``dest`` does not. The cell has come round unclaimed and is removed. It
+   counts one returned cell against its ``dest``, and the slot may take a
+   staged cell.
+5. The node is the enabled token master, the slot is full and ``monitor``
+   is set. The cell has passed the master twice. The slot leaves empty and
+   counts one unclaimed cell.
+6. Anything else passes unchanged.
+
+A staged cell goes in when the node is enabled, a cell is staged, the
+slot is empty after the decision (cases 2 to 4), and the credit is above
+zero. The credit drops by one for each cell inserted. A slot that leaves
+the node with the token bit set reloads the credit from ``QUOTA``, and
+that reload applies to the insertion decision of the same slot. So a node
+can insert one cell and remove one cell in the same slot.
+
+An inserted cell keeps the token bit of the slot that it fills. The token
+master sets ``monitor`` on every full slot that it sends, its own cells
+included, and no other node changes ``monitor``. A node that is not
+enabled passes every slot unchanged except for case 1.
+
+Token master
+------------
+
+The token master is the node with ``CTRL.MASTER`` and ``CTRL.ENABLE`` set.
+There must be exactly one on the ring. It owns the token:
+
+* It starts a token by setting the token bit of the next slot that it
+  sends, and then counts slots until the token comes back.
+* The first return after a start sets the rotation length R, shown in
+  ``STATUS.ROTATION``.
+* A later return that comes at least R - 1 slots after the last one is
+  accepted, and sets R to the new count. One slot of tolerance absorbs an
+  elastic slip anywhere on the ring.
+* A token that comes back earlier is removed (the slot leaves with the
+  token clear) and counted. The master then removes every token that
+  arrives during the next 2R slots, starts a new token, and measures R
+  again.
+* When no token has returned for ``TOKEN_TIMEOUT`` times R slots (4096
+  slots while R is not yet measured), the master starts a new token and
+  counts a regenerated token.
+
+Segmentation
+------------
+
+A packet on s_axis is the beats up to and including the one with
+``tlast``. ``tdest`` and ``tuser`` are taken from the first beat. Every
+beat but the last has ``tkeep`` all ones, and the last has its low ``n``
+bytes enabled (``n`` from 1 to 8). A packet of ``L`` bytes becomes
+``ceil(L / 56)`` cells. Cell ``k`` carries bytes ``56k`` to ``56k + 55``,
+``first`` is set on cell 0 and ``last`` on the final cell, and ``length``
+is the number of bytes that the cell carries. ``source`` is ``NODE_ID``.
+
+The sequence number counts cells per destination and class, starting at
+0 after ring_rst_n and wrapping at 256. Cells to destination ``d`` join
+queue ``d mod NUM_DEST`` and keep their order within it. The queues are
+served round robin, one cell at a time. The segmentation buffer holds 128
+cells. When it is full, ``s_axis_tready`` falls until a cell leaves.
+
+A packet to the node's own ID is sent round the ring and removed by the
+node itself like any other local cell.
+
+Reassembly
+----------
+
+A removed cell is written into the reassembly buffer (128 cells) and its
+payload CRC is checked. It then updates the context of its source and
+class, one of 128:
+
+* A cell that finds no free buffer is dropped and counted, and an open
+  packet of its context is dropped.
+* A cell with a wrong payload CRC is dropped and counted, and an open
+  packet of its context is dropped.
+* A ``first`` cell always starts a new packet at its own sequence number.
+  If the context had an open packet, that packet is dropped and counted
+  as cut.
+* Any other cell needs an open packet and the sequence number that
+  follows the last. Otherwise the cell and the open packet, if any, are
+  dropped, and one sequence break is counted.
+* A ``last`` cell that is accepted completes its packet.
+
+Complete packets join one ready list in the order in which they complete,
+and leave on m_axis in that order, so packets from one source and class
+leave in the order in which they were sent. Each cell gives seven beats,
+or ``ceil(length / 8)`` for the last cell, with ``tkeep`` as on s_axis.
+``tid`` is the source, ``tuser[1:0]`` the class and ``tuser[2]`` zero.
+
+A sweep visits one context every ``SWEEP_INTERVAL`` ring_clk cycles (zero
+stops it). A context whose packet is open and that has received no cell
+in the last two visits of the sweep is freed at the third, its cells are
+returned and one stale context is counted.
+
+Sustained rate
+--------------
+
+At peak the node inserts one cell and removes one cell per slot. Each
+port direction moves 64 bits per port_clk cycle while packets are 25
+bytes or longer. A shorter packet still takes a whole cell, and at 24
+bytes (three beats) cells would arrive at 20.8 M/s against 18.75 M
+slots/s. The bench's workload uses packets of 25 to 200 bytes.
+
+Resets
+------
+
+Each domain's reset is synchronized to its clock on assertion and on
+release, so registers of one domain change only on its clock edge. Both
+sides of each crossing are reset while either domain is in reset. The
+clocks must run while their resets are asserted, and each reset must be
+held for at least four cycles of the slower clock that it reaches.
+
+=============  ==================================================================
+Reset alone    Effect
+=============  ==================================================================
+ring_rst_n     All ring_clk state: queues, free lists, contexts, sequence
+               numbers, staged cells, token state, credit and counters. Both
+               FIFOs and the read side of the elastic buffer. The transmit
+               register sends zeros. ``s_axis_tready`` stays low. AHB accesses
+               to ring_clk registers get ERROR. Configuration is kept.
+hrst_n         The configuration registers return to their reset values, so
+               the node stops inserting and removing and passes slots. Ring
+               state is kept.
+rx_rst_n       The receive register and both sides of the elastic buffer. The
+               node unlocks and sends empty slots until it locks again.
+port_rst_n     Both FIFOs, the s_axis and m_axis registers. A packet that was
+               entering is dropped and counted, and the rest of a packet that
+               was leaving is dropped and counted.
+=============  ==================================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_axis_tready`` is low while either port_rst_n or ring_rst_n is
+asserted, and for two port_clk cycles after both are released; no packet
+starts on m_axis while either is asserted; AHB accesses to ring_clk
+registers end in ERROR while ring_rst_n is asserted.
+
+A packet that was partly sent on m_axis when ring_rst_n was asserted is
+closed without resetting the port side: the beat on offer stays offered
+until it is taken, and one more beat follows with ``tlast`` set,
+``tuser[2]`` set, ``tkeep`` 8'h01 and ``tdata`` zero. The MAC drops the
+packet on ``tuser[2]``. port_rst_n clears the m_axis register, since the
+MAC is reset with it.
+
+Registers
+---------
+
+The slave has zero wait states. A read returns data from an hclk register
+loaded at the end of the address phase. Every access acts on the whole
+32-bit register at ``haddr[11:2]``, whatever ``hsize`` says. Writes to
+read-only registers are ignored. Unmapped addresses and accesses to
+ring_clk registers while ring_rst_n is asserted get a two-cycle ERROR
+response. While hrst_n is asserted ``hreadyout`` is high and transfers
+have no effect.
+
+==========  ==============  ====  =======  =================================================
+Address     Name            Type  Reset    Fields
+==========  ==============  ====  =======  =================================================
+0x000       ID              RO    4B530001 fixed identifier
+0x004       CTRL            RW    0        bit 0 ENABLE, bit 1 MASTER
+0x008       NODE_ID         RW    0        bits 4:0
+0x00C       QUOTA           RW    4        bits 7:0, cells per token visit
+0x010       TOKEN_TIMEOUT   RW    4        bits 3:0, rotations
+0x014       SWEEP_INTERVAL  RW    256      bits 15:0, ring_clk cycles per sweep step
+0x018       STATUS          RO    0        bit 0 LOCKED, bit 1 TOKEN_SEEN, bits 7:4 FILL,
+                                           bits 31:16 ROTATION (slots, master only)
+0x100       CNT_HDR_CRC     RO    0        header CRC errors
+0x104       CNT_PAYLOAD_CRC RO    0        payload CRC errors
+0x108       CNT_UNCLAIMED   RO    0        cells emptied by the master's monitor
+0x10C       CNT_NO_BUFFER   RO    0        local cells dropped for lack of a buffer
+0x110       CNT_SEQ_BREAK   RO    0        sequence breaks
+0x114       CNT_STALE       RO    0        stale contexts freed
+0x118       CNT_CUT         RO    0        open packets cut by a first cell
+0x11C       CNT_TOKEN_DROP  RO    0        early tokens removed
+0x120       CNT_TOKEN_NEW   RO    0        tokens regenerated
+0x124       CNT_SLIP        RO    0        elastic slips
+0x128       CNT_IN_DROP     RO    0        s_axis packets dropped by port_rst_n
+0x12C       CNT_OUT_DROP    RO    0        m_axis packets dropped by a reset
+0x130       CNT_LOCAL       RO    0        local cells removed
+0x400+4d    SENT[d]         RO    0        cells inserted for destination d (0 to 31)
+0x500+4d    RETURNED[d]     RO    0        returned cells of destination d
+==========  ==============  ====  =======  =================================================
+
+STATUS and the counters are ring_clk registers. The counters count
+events, wrap at 2^32 and clear on ring_rst_n only. TOKEN_SEEN is set when
+a token has passed the node since ring_rst_n.
