@@ -13,7 +13,25 @@ help:
 	@echo "make ci          what CI runs"
 	@echo "make signoff     every level from a clean checkout to GDS, and sign-off"
 
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Lint with blackbox stand-ins for the kit cells and macros
+LINT_STUBS := $(BUILD)/lint/stubs.sv
+
+$(LINT_STUBS):
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  'module sky130_fd_sc_hd__sdlclkp_4(input CLK, input GATE, input SCE, output GCLK); assign GCLK = CLK & GATE; endmodule' \
+	  'module sky130_fd_sc_hd__mux2_4(input A0, input A1, input S, output X); assign X = S ? A1 : A0; endmodule' \
+	  'module sky130_sram_2kbyte_1rw1r_32x512_8(input clk0, input csb0, input web0, input [3:0] wmask0, input [8:0] addr0, input [31:0] din0, output [31:0] dout0, input clk1, input csb1, input [8:0] addr1, output [31:0] dout1); endmodule' \
+	  'module sky130_sram_1kbyte_1rw1r_32x256_8(input clk0, input csb0, input web0, input [3:0] wmask0, input [7:0] addr0, input [31:0] din0, output [31:0] dout0, input clk1, input csb1, input [7:0] addr1, output [31:0] dout1); endmodule' \
+	  > $@
+
+.PHONY: lint
+lint: $(LINT_STUBS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) rtl/lint.vlt $(RTL_FILES) $(LINT_STUBS)
+
 include tools/tools.mk
 include tb/tb.mk
-include model/model.mk
-include flow/flow.mk
+-include model/model.mk
+-include flow/flow.mk

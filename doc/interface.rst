@@ -109,25 +109,35 @@ Ring receive and slot framing
 The node registers ``rx_data`` and ``rx_start`` at the pins on every
 rx_clk edge and writes each word into a 16-entry elastic buffer. The
 ring_clk side keeps its own slot counter, which runs freely in steps of
-four words. It starts reading (the buffer locks) on the first entry that
-has ``rx_start`` set while the buffer holds at least 8 words, at the point
-where the word lands in the read register as the counter's word 0. Up to
-three more words can wait for that phase, which is why the buffer holds
-16. Reading then continues one word per cycle.
+four words from ring_rst_n on. The buffer locks by reading an entry that
+has ``rx_start`` set just as the counter reaches word 0, with 8 to 11
+words held. A start that would lock with more is dropped with its whole
+slot. Up to three more words can wait for the counter's phase, which is
+why the buffer holds 16. Reading then continues one word per cycle.
 
-Before lock, the node behaves as if it received empty slots with the token
-clear on its own counter. At each word 0 that it reads the node checks the
-buffer's fill:
+The fill is counted in words held, from the word-0 entry on, as the
+ring_clk side sees the synchronized write pointer. That view trails the
+writes by two to three words, so the fill used is the synchronized count
+plus two, and the true fill is that or one more. ``STATUS.FILL`` shows
+the fill seen one cycle before the last word 0, saturated at 15.
 
-* under 4 words: it reads nothing for four cycles and treats that gap as
+Before lock the node behaves as if it received empty slots with the
+token clear on its own counter. At each slot boundary it checks the fill
+and the framing:
+
+* under 4 words: it reads nothing for four cycles and sends that gap as
   one empty slot with the token clear;
-* over 12 words, and the slot at the read pointer is empty with the token
-  clear: it skips that slot;
-* a word that arrives as word 0 without ``rx_start``, or one with
-  ``rx_start`` in another position: it unlocks and locks again as above.
+* 13 words or more, and the slot at the read pointer is empty with the
+  token clear and the next start follows four words later: it skips that
+  slot;
+* 15 words or more: the buffer has been overrun, and it unlocks;
+* the entry due as word 0 has no ``rx_start``: it unlocks;
+* a word 1 to 3 that is not yet written, or that has ``rx_start`` set:
+  the rest of the slot is sent as zeros and it unlocks. A cell in that
+  slot then fails its payload CRC at the receiver.
 
-Each of the three counts one elastic slip. A slot is never repeated.
-``STATUS.FILL`` shows the fill seen at the last word 0, in words.
+Each of these counts one elastic slip, and the node locks again as
+above. A slot is never repeated.
 
 Node transit
 ------------
@@ -160,9 +170,11 @@ and the first that matches decides:
    counts one unclaimed cell.
 6. Anything else passes unchanged.
 
-A staged cell goes in when the node is enabled, a cell is staged, the
-slot is empty after the decision (cases 2 to 4), and the credit is above
-zero. The credit drops by one for each cell inserted. A slot that leaves
+An empty slot passes as it was received, and only the token master
+changes its token bit. A staged cell goes in when the node is enabled, a
+cell is staged, the slot is empty after the decision (cases 2 to 4), and
+the credit is above zero. The credit is zero after ring_rst_n, so a node
+inserts nothing until the token first passes it. The credit drops by one for each cell inserted. A slot that leaves
 the node with the token bit set reloads the credit from ``QUOTA``, and
 that reload applies to the insertion decision of the same slot. So a node
 can insert one cell and remove one cell in the same slot.
@@ -191,7 +203,14 @@ There must be exactly one on the ring. It owns the token:
   again.
 * When no token has returned for ``TOKEN_TIMEOUT`` times R slots (4096
   slots while R is not yet measured), the master starts a new token and
-  counts a regenerated token.
+  counts a regenerated token. A ``TOKEN_TIMEOUT`` of zero turns
+  regeneration off once R is measured.
+* Clearing MASTER or ENABLE clears the master's state and ROTATION.
+  Setting them again starts a new token.
+
+CNT_TOKEN_DROP counts each early token that starts a removal period, not
+the tokens removed during it. A token start is put off by one slot when
+that slot has a header CRC error.
 
 Segmentation
 ------------
@@ -212,6 +231,12 @@ cells. When it is full, ``s_axis_tready`` falls until a cell leaves.
 
 A packet to the node's own ID is sent round the ring and removed by the
 node itself like any other local cell.
+
+A packet cut by port_rst_n loses the cell that was being built, and the
+sequence number that it had asked for is given to the next cell of the
+same destination and class. A second cut before that can leave one
+number unused. Receivers are not affected, because the next cell of that
+destination and class is a ``first`` cell.
 
 Reassembly
 ----------
@@ -239,9 +264,11 @@ or ``ceil(length / 8)`` for the last cell, with ``tkeep`` as on s_axis.
 ``tid`` is the source, ``tuser[1:0]`` the class and ``tuser[2]`` zero.
 
 A sweep visits one context every ``SWEEP_INTERVAL`` ring_clk cycles (zero
-stops it). A context whose packet is open and that has received no cell
+stops it, and 1 to 3 act as 4, because a context is visited at most once
+per slot). A context whose packet is open and that has received no cell
 in the last two visits of the sweep is freed at the third, its cells are
-returned and one stale context is counted.
+returned and one stale context is counted. A cell without a free buffer
+that also fails its payload CRC counts in both counters.
 
 Sustained rate
 --------------
@@ -276,7 +303,8 @@ rx_rst_n       The receive register and both sides of the elastic buffer. The
                node unlocks and sends empty slots until it locks again.
 port_rst_n     Both FIFOs, the s_axis and m_axis registers. A packet that was
                entering is dropped and counted, and the rest of a packet that
-               was leaving is dropped and counted.
+               was leaving is dropped and counted. Complete packets that had
+               not started wait in the ready list and leave after the reset.
 =============  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -284,6 +312,11 @@ No port accepts a transfer while the logic behind it is in reset:
 asserted, and for two port_clk cycles after both are released; no packet
 starts on m_axis while either is asserted; AHB accesses to ring_clk
 registers end in ERROR while ring_rst_n is asserted.
+
+When ring_rst_n alone cuts a packet that the MAC was sending on s_axis,
+the rest of that packet is taken once both resets are released and
+dropped up to its ``tlast``, so that it cannot arrive as a packet of its
+own. The MAC is not reset, so it still sends it.
 
 A packet that was partly sent on m_axis when ring_rst_n was asserted is
 closed without resetting the port side: the beat on offer stays offered

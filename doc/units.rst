@@ -45,8 +45,9 @@ Ring path
 
 ``ring_rx_buffer`` (rx_clk and ring_clk). Input register at the pins,
 16-entry elastic buffer of 129 bits in flip-flops, Gray-coded pointers
-through ``sync_cell``. The ring_clk side owns the slot counter, so its
-outputs are always framed: ``eb_start`` is high on word 0 of every slot,
+through ``sync_cell``. The ring_clk side owns the slot counter, which
+resets on ``frame_rst_n`` (``rst_ring_n``) alone, so that rx_rst_n does
+not move the transmitted framing. Its outputs are always framed: ``eb_start`` is high on word 0 of every slot,
 every fourth cycle, and ``eb_data`` is a registered word. ``eb_live`` is
 low on filler words (before lock and in an inserted slip slot), which
 carry an empty slot with the token clear. ``st_locked``, ``st_fill`` and
@@ -84,7 +85,9 @@ Segmentation
 ------------
 
 ``seg_ingress`` (port_clk and ring_clk). The s_axis slave and an
-asynchronous FIFO of beats. ``ig_valid``, ``ig_data``, ``ig_keep``,
+asynchronous FIFO of beats. It keeps the MAC's packet state on
+``mac_rst_n`` (``rst_port_n``), so that after a ring reset alone it takes
+and drops the rest of the packet that was entering. ``ig_valid``, ``ig_data``, ``ig_keep``,
 ``ig_last``, ``ig_dest``, ``ig_class`` and ``ig_ready`` present the beats
 on ring_clk. ``s_axis_tready`` is low while ``port_rst_n`` (the
 ``rst_port_x_n`` reset) is asserted and while the FIFO is full.
@@ -112,7 +115,8 @@ returns a cell to the free list.
 Reassembly
 ----------
 
-``ras_writer``. For each removed local cell it takes a free cell
+``ras_writer``. For each removed local cell (descriptors come at least
+four cycles apart) it takes a free cell
 (``alloc_valid``, ``alloc_cell``, ``alloc_take`` from ``ras_context``),
 writes the four words, and checks the payload CRC. One cycle after word 3
 it reports the cell (``cd_valid`` for one cycle) with ``cd_has_cell``

@@ -159,19 +159,20 @@ module kayagum_sar #(
   logic [127:0] rm_data;
 
   ring_rx_buffer u_ring_rx_buffer (
-    .rx_clk   (clk_rx),
-    .rx_rst_n (rst_rx_n),
-    .rx_data  (rx_data),
-    .rx_start (rx_start),
-    .clk      (clk_ring),
-    .rst_n    (rst_ring_rx_n),
-    .scan_en  (scan_en),
-    .eb_data  (eb_data),
-    .eb_start (eb_start),
-    .eb_live  (eb_live),
-    .st_locked(st_locked),
-    .st_fill  (st_fill),
-    .ev_slip  (ev_slip)
+    .rx_clk     (clk_rx),
+    .rx_rst_n   (rst_rx_n),
+    .rx_data    (rx_data),
+    .rx_start   (rx_start),
+    .clk        (clk_ring),
+    .rst_n      (rst_ring_rx_n),
+    .frame_rst_n(rst_ring_n),
+    .scan_en    (scan_en),
+    .eb_data    (eb_data),
+    .eb_start   (eb_start),
+    .eb_live    (eb_live),
+    .st_locked  (st_locked),
+    .st_fill    (st_fill),
+    .ev_slip    (ev_slip)
   );
 
   slot_classify u_slot_classify (
@@ -278,6 +279,7 @@ module kayagum_sar #(
   seg_ingress u_seg_ingress (
     .port_clk     (clk_port),
     .port_rst_n   (rst_port_x_n),
+    .mac_rst_n    (rst_port_n),
     .s_axis_tdata (s_axis_tdata),
     .s_axis_tkeep (s_axis_tkeep),
     .s_axis_tlast (s_axis_tlast),

@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second set of cases came later from another
+reading of the plan and the requirements, with nothing run. Each row gives
+the failing case, its severity, the fix now in the specification and the
+bench run or flow run that covers it. Bench runs are named by their
+plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every slot arrives with a local cell and a cell is staged. A node
+       that may not refill a slot it emptied inserts nothing, so it misses
+       one insertion and one removal per slot.
+     - serious
+     - A slot emptied by removal (local or returned) may take a staged
+       cell under the credit.
+     - test=peak
+   * - R2
+     - ring_rst_n alone while the ingress FIFO holds entries. The port side
+       keeps stale pointers, accepts beats nobody reads and replays stale
+       entries after release. rx_rst_n alone repeats old slots.
+     - serious
+     - Both sides of every crossing reset when either domain does, each
+       through its own synchronizer. tready, tvalid and the elastic read
+       stay low until both sides are out of reset. AHB gets ERROR for
+       ring_clk registers during ring_rst_n.
+     - test=reset_ring, test=reset_rx, test=reset_port
+   * - R3
+     - A cell to an absent node, or from a node whose ID changed, circulates
+       for ever, and a disabled node still removes cells.
+     - serious
+     - The master sets ``monitor`` on every full slot that it sends and
+       empties a full slot that comes back with it set. Removal and
+       insertion need ENABLE.
+     - test=errors
+   * - R4
+     - A master reset or a slip leaves two tokens, and every node's cap
+       per rotation doubles.
+     - serious
+     - The master measures the rotation and removes a token that arrives
+       early.
+     - test=errors
+   * - R5
+     - After a chassis reset nobody sends tx_start, and a loop of 4n+1
+       words cuts a slot short every rotation.
+     - serious
+     - Every node frames its output on its own slot counter and aligns its
+       elastic read to it, which needs up to three more words, so the
+       buffer holds 16.
+     - test=framing
+   * - R6
+     - ring_rst_n alone, then a local cell. The context RAM still says
+       open with tail cell 40 while the reset free list hands out cell 40
+       again.
+     - serious
+     - Valid bits in flip-flops for the contexts and the sequence entries,
+       cleared by reset. Free lists are bitmaps that reset fills.
+     - test=reset_ring, four-state reset simulation
+   * - R7
+     - In shift mode scan_clk drives all four trees, so the elastic read and
+       the FIFO reads become same-clock paths between trees of different
+       depth, which miss hold by 0.5 to 1 ns.
+     - serious
+     - Generated clocks scan_ring_clk, scan_hclk, scan_rx_clk and
+       scan_port_clk at the mux outputs, with the paths between them
+       bounded as crossings. Chains stay in one tree.
+     - shift-mode timing at ff
+   * - R8
+     - Macros flush with the core edge have pins against it.
+     - serious
+     - 60 um channels to the core edges as well. West pins go between the
+       arrays.
+     - floorplan check, global route
+   * - R9
+     - Clock insertion had 0.3 ns of margin at ss against 3.5 ns, and
+       scan_clk entered on the north edge.
+     - serious
+     - scan_clk enters by the inner corner, and the insertion budget is set
+       per stage and tried on the first floorplan.
+     - skew and insertion script on the first clock tree
+   * - m1
+     - Error counters on hclk saw word-0 events at one phase only.
+     - minor
+     - Counters live in ring_clk.
+     - test=errors
+   * - m2
+     - An emptied slot kept its source field and could be taken for a
+       returned cell.
+     - minor
+     - Empty is tested first, and an empty slot has a fixed header.
+     - test=errors
+   * - m3
+     - The link RAM could be read and written at one address.
+     - minor
+     - Bypasses in the queues and the sequence service.
+     - test=buffers
+   * - m4
+     - Stale contexts held buffer cells for good.
+     - minor
+     - A sweep frees contexts idle for two visits.
+     - test=buffers
+   * - m5
+     - AHB reads straight from ring_clk counters had -0.77 ns.
+     - minor
+     - Read data comes from an hclk register loaded at the end of the
+       address phase.
+     - setup of the hclk paths at ss
+   * - m6
+     - met4 straps could cover macro pins.
+     - minor
+     - met4 straps stay off the pin spans.
+     - global route
+   * - m7
+     - Packets under 25 bytes cannot hold the sustained rate.
+     - minor
+     - The specification states the range, and the workload keeps to it.
+     - test=workload
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - hrst_n falls alone just before a ring_clk edge while a cell is being
+       inserted. With assertion asynchronous, the hclk ENABLE register
+       clears between edges and ring_clk flops disagree on it.
+     - serious
+     - Every reset is synchronized on assertion as well as release, so a
+       domain's registers change only on its own edge.
+     - test=reset_h, timing of the hclk to ring_clk paths
+   * - S2
+     - ring_rst_n alone while m_axis has sent four beats of ten. Withdrawing
+       the offered beat breaks AXI4-Stream, and the MAC joins the next
+       packet to the first four beats.
+     - serious
+     - The m_axis register resets on port_rst_n only. The offered beat stays
+       until taken, then a closing beat with tlast and m_axis_tuser[2]
+       marks the packet bad.
+     - test=reset_ring
+   * - S3
+     - A sender's port_rst_n cuts packet A after two cells. Packet B then
+       starts with the next sequence number, and the receiver chains it
+       behind A.
+     - serious
+     - A first cell always starts a new packet at its own sequence and
+       drops an open one, which is counted as cut.
+     - test=reset_port, test=buffers
+   * - S4
+     - A reset in mid-slot sends a correct header followed by zero words,
+       and the receiver delivers the packet with 32 wrong bytes.
+     - serious
+     - A 16-bit payload CRC in the reserved header bits, checked before the
+       context update. A mismatch drops the packet and is counted.
+     - test=errors, test=reset_ring
+   * - S5
+     - After a slip shortens the loop by one slot, every token comes back
+       one slot early and the master removes it as a duplicate.
+     - serious
+     - One slot of tolerance, with R taken again from every accepted
+       return. An early token starts 2R slots of removal and a fresh
+       measurement.
+     - test=framing, test=errors

@@ -1,0 +1,168 @@
+Kayagum-SAR implementation plan
+===============================
+
+Kayagum-SAR is one node of a slotted ring on the backplane of an
+industrial chassis. Every ring_clk cycle one 128-bit word passes through
+it, and four words make a slot that carries one 64-byte cell. The node
+forwards slots on a fixed-latency transit path, removes the cells that
+are addressed to it into a reassembly buffer, and fills empty slots with
+cells cut from the packets that the MAC sends. Each line card's switch
+chip carries two instances, one per counter-rotating ring.
+
+The block is built flat, as one hardened level ``kayagum_sar`` in
+sky130hd, with ten SRAM macros. What the block does at its ports and
+registers is in the interface specification. This plan covers how it is
+built: clocks and modes, units, memories, floorplan, power and hold.
+
+Levels and modes
+----------------
+
+We harden one level. At about 35,000 cells and ten macros a flat layout
+runs in minutes, and a partition boundary would add the hold-critical
+boundary paths that the block must own. There are two modes, ``func`` and
+``shift``. Scan capture is not signed off.
+
+========  ===========  ======================================================  =====
+Clock     Period (ns)  Source and use                                          Mode
+========  ===========  ======================================================  =====
+ring_clk  13.333       chip clock generator, main clock, all SRAMs, transmit   func
+hclk      26.666       same generator, ring_clk divided by 2, edges aligned    func
+rx_clk    13.333       forwarded by the deserializer, asynchronous              func
+port_clk  16.0         MAC, asynchronous                                       func
+scan_clk  50.0         tester, replaces all four clocks                        shift
+========  ===========  ======================================================  =====
+
+ring_clk and hclk are timed as related clocks. Every other pair is
+asynchronous and every crossing between them goes through a synchronizer
+or a Gray-pointer FIFO. Each functional clock passes a ``clock_mux`` at
+its root, selected by ``scan_mode``. In shift mode the mux outputs carry
+the generated clocks scan_ring_clk, scan_hclk, scan_rx_clk and
+scan_port_clk, and the functional paths between these trees are bounded
+as crossings, because the scan flops check their data pin whatever
+scan_en is.
+
+Each domain has its own active-low reset, synchronized on assertion and
+on release. A domain's registers therefore change only on its own clock
+edge, and a neighbouring domain that reads them directly (hclk
+configuration into ring_clk logic) sees only timed changes. Both sides of
+every crossing are reset while either domain is.
+
+Units
+-----
+
+The units and their interfaces are described in the unit interfaces
+document. The transit path has three registers after the elastic-buffer
+read: classify, access and transmit. The limit is five, so two stages
+remain in reserve for timing.
+
+The hardest unit is ``slot_access``, whose decision on word 0 must
+resolve in one ring_clk cycle: empty bit, token, credit, staged-cell
+state and the steering of the whole 128-bit word. The flags that it needs
+are registered with word 0 in ``slot_classify``, and the CRC changes for
+the token and monitor bits are constant XORs, because the CRC is linear.
+The second hardest is ``ras_context``, which reads, updates and writes a
+context within one slot, with a bypass for consecutive cells from the
+same source and class.
+
+Memories
+--------
+
+==============  =================================  =========================================
+Instance        Macro                              Use
+==============  =================================  =========================================
+u_seg_data0..3  sky130_sram_2kbyte_1rw1r_32x512_8  segmentation buffer, 128 cells, bank i
+                                                   holds bits 32i+31:32i
+u_seg_link      sky130_sram_1kbyte_1rw1r_32x256_8  queue links (0 to 127), sequence numbers
+                                                   by destination and class (128 to 255)
+u_ras_data0..3  sky130_sram_2kbyte_1rw1r_32x512_8  reassembly buffer, same map
+u_ras_context   sky130_sram_1kbyte_1rw1r_32x256_8  contexts by source and class (0 to 127),
+                                                   cell links (128 to 255)
+==============  =================================  =========================================
+
+Port 0 of every macro writes and port 1 reads. Read data appears after
+the falling edge, so it is registered by the macro on the next rising
+edge, which leaves half a cycle for the wire. A port does one access per
+cycle, so a 256x32 macro gets at most four reads and four writes per
+slot. The macros have typical Liberty only, so every figure that rests on
+them is an estimate. Their contents survive ring_rst_n and start unknown,
+so contexts and sequence entries carry valid bits in flip-flops, and the
+free lists are flip-flop bitmaps.
+
+Floorplan
+---------
+
+The die is an L: its bounding box less the south-east quarter, which the
+SerDes takes and which holds no cell, wire, pin or supply grid.
+Utilization counts standard cells with taps plus macros over the L-shaped
+core.
+
+The ten macros take 2.66 mm2 (eight of 683.1 x 416.54 um and two of
+479.78 x 397.5 um). With about 0.5 mm2 of standard cells at 45%, the
+core is 7.0 mm2, so the first bounding box is 3,300 x 2,840 um with a
+notch of 1,650 x 1,420 um. The outline is set again from the measured
+cell area at RTL freeze.
+
+A 2 x 2 array with 60 um channels between its macros and to the core
+edges takes 60 + 683.1 + 60 + 683.1 + 60 = 1,546 um by 60 + 416.5 + 60 +
+416.5 + 60 = 1,013 um. The segmentation array sits in the south-west
+corner and the reassembly array in the north-west corner, which leaves a
+band of 814 um between them for the port logic and the 166 west pins.
+The two 256x32 macros sit in the west half of the north-east quarter by
+the inner corner, next to the queue and context logic. Macros are
+allowed in R0, MX, MY and R180 only, so their met4 supply pins stay
+vertical, and each is turned so that its din0 and dout1 sides face the
+logic that uses them.
+
+============================  ===============================================
+Pins                          Edge
+============================  ===============================================
+rx_*                          horizontal notch edge
+tx_*                          vertical notch edge
+ring_clk, hclk, scan_clk,     vertical notch edge, by the inner corner
+ring_rst_n, hrst_n
+port_clk, port_rst_n,         west, in the band between the arrays
+s_axis_* (lower), m_axis_*
+(upper)
+ahb_*, scan_*                 north
+============================  ===============================================
+
+Signals route on met1 to met4. The supply grid uses met4 vertical and
+met5 horizontal straps with a core ring on met4 and met5 that follows
+the L. met5 straps cross the macros and join their met4 supply pins, and
+met4 straps stay clear of the macro pin spans in the channels.
+
+Static IR drop is judged with the grid fed from the ring alone, at 5 mW
+per macro, against 3% on each of VPWR and VGND.
+
+Clocks and hold
+---------------
+
+ring_clk, hclk and scan_clk enter by the inner corner, which is the
+middle of the bounding box and about 3,070 um (Manhattan) from the far
+corners. The 20 macro clock pins hang on the register tree at the
+latency of the flops around them, because an early macro clock turns
+every address and data pin into a hold repair. hclk is built to the same
+latency as ring_clk, within 0.3 ns at every corner. rx_clk serves only
+the input register and the write side of the elastic buffer and is kept
+shallow, because the receive window is given at the pin. port_clk serves
+the west band.
+
+The targets are a skew of 0.6 ns in each domain and an insertion delay of
+3.5 ns at most. At ss the sum of mux (0.5 to 0.6 ns), trunk to a far
+corner (1.2 to 1.7 ns), two branch levels (0.8 to 0.9 ns) and a clock
+gate (0.5 ns) is 3.0 to 3.7 ns, so the budget per stage is tried on the
+first floorplan before the outline is frozen.
+
+The expected hold repairs are the tx outputs (the serializer needs 0.5
+ns of hold), the rx inputs, the ring_clk and hclk paths, and the macro
+inputs. The budget is 8% of standard-cell area, and hold buffers are
+named so that their area can be reported apart.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin after the floorplan. Sixteen
+chains are stitched after the first global placement, each inside one
+clock domain, split by flop count and ordered by location. No chain ends
+on a synchronizer's first stage. The clock gates' test enable is
+scan_en.
