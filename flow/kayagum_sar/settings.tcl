@@ -1,0 +1,76 @@
+# Kayagum-SAR layout settings, by stage of the flow
+# Plain "set name value" lines only: scripts/check_floorplan.py reads this file too.
+
+# Floorplan
+set util_target 0.45
+set util_band 0.05
+# Standard-cell area of the plan, without taps. Set it to the measured area
+# that the floorplan log prints, once the RTL is frozen.
+set cell_area_um2 500000
+set die_aspect 0.8606
+set outline_step_um 20
+set core_margin_um 30
+set macro_channel_um 60
+set macro_halo_um 10
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+# The kit allows 15 um from any point of a well to its tap.
+set tap_distance_um 14
+set pin_layer_hor met3
+set pin_layer_ver met2
+set pin_length_um 1.0
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Pin sides, by port name pattern
+set pins_north {ahb_* scan_mode scan_en scan_in* scan_out*}
+set pins_west_lower {s_axis_*}
+set pins_west_clock {port_clk port_rst_n}
+set pins_west_upper {m_axis_*}
+set pins_corner {ring_clk hclk scan_clk ring_rst_n hrst_n}
+set pins_notch_vertical {tx_*}
+set pins_notch_horizontal {rx_*}
+set corner_reach_um 100
+set tx_pin_pitch_um 5.0
+
+# Macros, by instance and master
+set seg_data_master sky130_sram_2kbyte_1rw1r_32x512_8
+set ras_data_master sky130_sram_2kbyte_1rw1r_32x512_8
+set context_master sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_orients {R0 MX MY R180}
+# SRAM pins were reached best with the macro's top edge 0.8 um above a
+# multiple of the 6.9 um global routing grid (15 met2 tracks).
+set macro_gcell_um 6.9
+set macro_top_offset_um 0.8
+
+# Power grid
+set power_net VPWR
+set ground_net VGND
+set ring_width_um 8.0
+set ring_spacing_um 2.0
+set ring_offset_um 2.0
+set rail_width_um 0.48
+set met4_width_um 1.6
+set met4_pitch_um 50.0
+set met5_width_um 3.2
+set met5_pitch_um 60.0
+
+# Scan
+set scan_chains 16
+set scan_domains {ring_clk hclk rx_clk port_clk}
+set scan_enable_port scan_en
+# First flop of every sync_cell and reset_sync, as synthesis names it
+set sync_first_stage {*.stage1$*}
+set scan_band_um 40
+set scan_out_buffer sky130_fd_sc_hd__buf_2
+
+# Global placement
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set place_density 0.35
+set slow_lib sky130_fd_sc_hd__ss_100C_1v60
+
+# Clock trees
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set clock_cluster_size 20
+set clock_cluster_diameter_um 60
