@@ -8,6 +8,8 @@ help:
 	@echo "make lint        RTL lint"
 	@echo "make sim         testbench runs on the RTL"
 	@echo "make model       protocol models"
+	@echo "make scan-shift  scan shift through every chain on the netlist"
+	@echo "make reset-xcheck four-state reset simulation"
 	@echo "make synth       synthesis"
 	@echo "make place       flow through global placement"
 	@echo "make ci          what CI runs"
@@ -32,6 +34,7 @@ lint: $(LINT_STUBS)
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) rtl/lint.vlt $(RTL_FILES) $(LINT_STUBS)
 
 include tools/tools.mk
+include scripts/checks.mk
 include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk

@@ -51,7 +51,14 @@ Units
 -----
 
 The units and their interfaces are described in the unit interfaces
-document. The transit path has three registers after the elastic-buffer
+document. ``NUM_DEST`` sets the number of destination queues (16 to 32).
+The first synthesis at 32 gave 30,517 standard cells and 11,739
+flip-flops, against the 35,000 cells that the requirements estimate.
+Cutting queues would take the design further from that figure, so
+``NUM_DEST`` stays at 32, and the planned size is corrected to about
+31,000 cells before scan. The flip-flops are more than the plan's 7,000,
+mainly from the elastic buffer (2,360), the counters (about 2,500) and
+the staged cells (1,600 in insert_stage and slot_access). The transit path has three registers after the elastic-buffer
 read: classify, access and transmit. The limit is five, so two stages
 remain in reserve for timing.
 
@@ -98,9 +105,13 @@ core.
 
 The ten macros take 2.66 mm2 (eight of 683.1 x 416.54 um and two of
 479.78 x 397.5 um). With about 0.5 mm2 of standard cells at 45%, the
-core is 7.0 mm2, so the first bounding box is 3,300 x 2,840 um with a
-notch of 1,650 x 1,420 um. The outline is set again from the measured
-cell area at RTL freeze.
+core is 7.0 mm2, so the first bounding box was 3,300 x 2,840 um with a
+notch of 1,650 x 1,420 um. The flow derives the outline from the target
+utilization, the cell area, a 30 um margin for the supply ring and a 20
+um step. With the trial netlist (0.63 mm2 of cells with taps after the
+scan swap and the scan_en tree) that gives 3,440 x 2,960 um with a notch
+of 1,720 x 1,480 um, and 45.3% of the 7.24 mm2 L-shaped core. The
+outline is set again from the measured cell area at RTL freeze.
 
 A 2 x 2 array with 60 um channels between its macros and to the core
 edges takes 60 + 683.1 + 60 + 683.1 + 60 = 1,546 um by 60 + 416.5 + 60 +

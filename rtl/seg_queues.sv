@@ -116,9 +116,9 @@ module seg_queues
       free_map <= free_map_next;
       alloc_valid <= |free_map_next;
       alloc_cell <= lowest_set(free_map_next);
-      assert (!free_valid || !free_map[free_cell]);
-      assert (!alloc_take || alloc_valid);
-      assert (!enq_valid || !free_map[enq_cell]);
+      assert (rst_n !== 1'b1 || !free_valid || !free_map[free_cell]);
+      assert (rst_n !== 1'b1 || !alloc_take || alloc_valid);
+      assert (rst_n !== 1'b1 || !enq_valid || !free_map[enq_cell]);
     end
   end
 
@@ -324,7 +324,7 @@ module seg_queues
       read3_valid <= read2_valid;
       read3_seq <= read2_seq;
       read3_queue <= read2_queue;
-      assert (!take_fire || !waiting[take_queue]);
+      assert (rst_n !== 1'b1 || !take_fire || !waiting[take_queue]);
     end
   end
 
@@ -336,8 +336,8 @@ module seg_queues
       link_wr_data <= '0;
       seq_wr_pending <= 1'b0;
     end else begin
-      assert (!seq_wr_pending || !seq_return);
-      assert (!(link_rd_en && link_wr_en && (link_rd_addr == link_wr_addr)));
+      assert (rst_n !== 1'b1 || !seq_wr_pending || !seq_return);
+      assert (rst_n !== 1'b1 || !(link_rd_en && link_wr_en && (link_rd_addr == link_wr_addr)));
       link_wr_en <= seq_wr_pending || enq_link_write || seq_return;
       seq_wr_pending <= enq_link_write && seq_return;
       if (seq_wr_pending) begin
