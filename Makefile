@@ -36,5 +36,5 @@ lint: $(LINT_STUBS)
 include tools/tools.mk
 include scripts/checks.mk
 include tb/tb.mk
--include model/model.mk
+include model/model.mk
 -include flow/flow.mk

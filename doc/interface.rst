@@ -190,8 +190,11 @@ Token master
 The token master is the node with ``CTRL.MASTER`` and ``CTRL.ENABLE`` set.
 There must be exactly one on the ring. It owns the token:
 
-* It starts a token by setting the token bit of the next slot that it
-  sends, and then counts slots until the token comes back.
+* After ring_rst_n, and whenever MASTER and ENABLE become set, it first
+  removes every token that arrives during 4096 slots, because a token from
+  before may still be out. It then starts a token by setting the token
+  bit of the next slot that it sends, and counts slots until the token
+  comes back.
 * The first return after a start sets the rotation length R, shown in
   ``STATUS.ROTATION``.
 * A later return that comes at least R - 1 slots after the last one is
@@ -206,7 +209,7 @@ There must be exactly one on the ring. It owns the token:
   counts a regenerated token. A ``TOKEN_TIMEOUT`` of zero turns
   regeneration off once R is measured.
 * Clearing MASTER or ENABLE clears the master's state and ROTATION.
-  Setting them again starts a new token.
+  Setting them again starts a new token after the 4096-slot removal.
 
 CNT_TOKEN_DROP counts each early token that starts a removal period, not
 the tokens removed during it. A token start is put off by one slot when
@@ -283,7 +286,13 @@ Resets
 ------
 
 Each domain's reset is synchronized to its clock on assertion and on
-release, so registers of one domain change only on its clock edge. Both
+release, so registers of one domain change only on its clock edge. The
+synchronizers have two stages, so the logic behind a reset pin enters and
+leaves reset on the second edge of its clock after the pin changes. For
+the AHB slave this means that it samples address phases from the third
+rising edge of hclk after hrst_n rises. A transfer sampled earlier meets
+the slave still in reset and has no effect, as during reset, so the
+master must wait for that edge. Both
 sides of each crossing are reset while either domain is in reset. The
 clocks must run while their resets are asserted, and each reset must be
 held for at least four cycles of the slower clock that it reaches.
@@ -300,7 +309,10 @@ hrst_n         The configuration registers return to their reset values, so
                the node stops inserting and removing and passes slots. Ring
                state is kept.
 rx_rst_n       The receive register and both sides of the elastic buffer. The
-               node unlocks and sends empty slots until it locks again.
+               node unlocks and sends empty slots until it locks again. The
+               slot being read when the reset arrives is finished with zero
+               words, so a cell in it fails its payload CRC where it is
+               removed (here, if it is local) and is counted there.
 port_rst_n     Both FIFOs, the s_axis and m_axis registers. A packet that was
                entering is dropped and counted, and the rest of a packet that
                was leaving is dropped and counted. Complete packets that had

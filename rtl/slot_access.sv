@@ -117,8 +117,6 @@ module slot_access
     token_regenerate = 1'b0;
     if (master_on && !crc_error) begin
       case (master_state)
-        MASTER_IDLE:
-          token_start = 1'b1;
         MASTER_MEASURE,
         MASTER_RUN: begin
           token_regenerate = timeout_due && !token_arrived;
@@ -315,9 +313,11 @@ module slot_access
       purge_count <= 17'd0;
     end else if (cl_start) begin
       case (master_state)
+        // A token from before the reset or the enable may still be out, so the
+        // master removes every token for 4096 slots before it starts its own.
         MASTER_IDLE: begin
-          if (token_start)
-            master_state <= MASTER_MEASURE;
+          master_state <= MASTER_PURGE;
+          purge_count <= 17'd4096;
         end
         MASTER_MEASURE: begin
           if (token_back) begin
