@@ -1,0 +1,42 @@
+# Team tools: gatesyn (synthesis), laypnr (place and route), poppy (four-state
+# simulation) and eqcheck (equivalence). Other fragments use only the
+# variables and targets below.
+
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+NUM_DEST ?= 32
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Place and route: $(PNR) script.tcl
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+
+# Four-state simulation: $(SIM_FOURSTATE) -f files.f --top TOP --seed N
+SIM_FOURSTATE = poppy sim
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/kayagum_sar.v
+SYNTH_SDC := constraints/func.sdc
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) constraints/environment.sdc constraints/chains.tcl
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: NUM_DEST=$(NUM_DEST), log in $(SYNTH_DIR)/synth.log"
+	@SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" NUM_DEST=$(NUM_DEST) THREADS=$(THREADS) \
+	  SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@tools/cell_summary.sh $(SYNTH_DIR)/synth.log | tee $(SYNTH_DIR)/summary.txt
+
+# Equivalence of the last netlist of the CI flow: the placed netlist once the
+# flow has written it for this synthesis, else the synthesized one
+PLACED_NETLIST := build/flow/placed.v
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	@netlist=$(SYNTH_NETLIST); \
+	if [ -f $(PLACED_NETLIST) ] && [ $(PLACED_NETLIST) -nt $(SYNTH_NETLIST) ]; then netlist=$(PLACED_NETLIST); fi; \
+	RTL_FILES="$(RTL_FILES)" NUM_DEST=$(NUM_DEST) tools/equiv.sh $$netlist $(SYNTH_DIR)/stages
