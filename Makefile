@@ -15,8 +15,6 @@ help:
 	@echo "make ci          what CI runs"
 	@echo "make signoff     every level from a clean checkout to GDS, and sign-off"
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
 # Lint with blackbox stand-ins for the kit cells and macros
 LINT_STUBS := $(BUILD)/lint/stubs.sv
 
@@ -38,3 +36,20 @@ include scripts/checks.mk
 include tb/tb.mk
 include model/model.mk
 -include flow/flow.mk
+
+# Sign-off command runs, each in its own folder
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: model-test bench early
+model-test:
+	python3 -m pytest -q model/test_kayagum_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+early: $(BUILD)/flow/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff-early
+
+# What CI runs, step by step (.ci/run calls each prerequisite in turn)
+.PHONY: ci
+ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad

@@ -1,0 +1,132 @@
+# Kayagum-SAR, the one hardened level
+include = "signoff/kayagum_sar.limits.toml"
+design = "design.json"
+related_clocks = [["ring_clk", "hclk"]]
+
+[files]
+synth = "build/synth/kayagum_sar.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs, with the kit's behavioural models
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell of the kit meets. The setup and hold tables of these pins do not depend on slew, so the pins are held to the 0.5 ns of the constraints."
+
+# Ports
+# The specification gives no driver or load. The neighbouring blocks drive
+# each input through a buffer of at most drive 4, and each output sees about
+# one flop input and 50 um of wire to the receiving block.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# scan_out has no receiver in functional mode, so it gets nearly the whole
+# period
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+# In shift the tester drives and strobes the functional ports on the tree
+# that serves them, with the functional budgets. Scan ports count from the
+# tree of their own chain.
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.6, 4.7]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [-0.5, 5.3]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [1.0, 7.2]
+output_ns = [0.0, 7.2]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [1.0, 7.2]
+output_ns = [0.0, 7.2]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 13.3]
+output_ns = [0.0, 13.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [5.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan flops after the floorplan and stitches the chains after the first global placement."
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n", "hrst_n", "rx_rst_n", "port_rst_n"]
+modes = ["func"]
+reason = "Each reset input is asynchronous and reaches only reset_sync chains, one for every domain that it resets."
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n", "hrst_n", "rx_rst_n", "port_rst_n"]
+modes = ["shift"]
+reason = "With scan_mode high the reset synchronizers are bypassed, so the tester drives the clear pins directly and moves the resets only between shift bursts."
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_ring_rx_buffer.write_gray",
+  "u_seg_ingress.u_fifo.wr_gray",
+  "u_seg_ingress.u_fifo.rd_gray",
+  "u_ras_egress.u_beat_fifo.wr_gray",
+  "u_ras_egress.u_beat_fifo.rd_gray",
+  "u_ras_egress.port_busy",
+]
+reason = "Gray-coded FIFO pointers, one sync_cell a bit, and the egress port's busy level."
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_ring_rx_buffer.g_entry*",
+  "u_seg_ingress.u_fifo.g_entry*",
+  "u_ras_egress.u_beat_fifo.g_entry*",
+]
+reason = "FIFO and elastic-buffer entries, read only once the synchronized write pointer shows them written."
+
+[power]
+workload = "test=workload"
