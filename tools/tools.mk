@@ -14,6 +14,8 @@ PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 
 # Four-state simulation: $(SIM_FOURSTATE) -f files.f --top TOP --seed N
 SIM_FOURSTATE = poppy sim
+# Lines that the simulator prints after the bench's verdict
+SIM_FOURSTATE_NOTES = ^poppy:
 
 # Synthesis
 SYNTH_DIR := build/synth
