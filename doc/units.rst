@@ -136,12 +136,17 @@ to the free list. It offers the cells of complete packets in order as
 
 ``ras_egress`` (ring_clk and port_clk). Takes cells in order, reads each
 cell's words through the reassembly buffer's port 1 (word 0's header
-gives ``length``, ``last``, source and class), frees the cell, and sends
-beats through an asynchronous FIFO to the m_axis register. ``fifo_rst_n``
-(``rst_ring_port_n``) resets the ring side of the FIFO; while it is low,
-and afterwards until the end of the packet in progress, the cells are
-still read and freed but their beats are dropped, with one
-``ev_egress_drop``. The m_axis register and the in-packet flag reset on
+gives ``length``, ``last``, source and class), and sends beats through an
+asynchronous FIFO to the m_axis register. A taken cell stays on a
+16-entry keep list and is freed once its reads are requested and its
+packet has started on m_axis (first beat accepted), which the port side
+reports through a Gray-coded count of started packets. When
+``fifo_rst_n`` (``rst_ring_port_n``) falls, beats are dropped and the rest
+of a started packet is still read and freed. Once the pipeline is empty,
+the cells of every packet that had not started are taken again from the
+keep list, so a complete packet that was waiting leaves whole after the
+reset. One ``ev_egress_drop`` is counted when a started packet had not
+ended. The m_axis register and the in-packet flag reset on
 ``port_rst_n`` only, and the FIFO's port side on ``port_fifo_rst_n``.
 
 Counters and control

@@ -1,9 +1,10 @@
 // Reassembly egress. Cells of complete packets are taken in order, and word 0
 // of each is read first into one of two header slots, so the length of a cell
 // is known before the rest is read. Only the words that carry beats follow,
-// each into its own holding entry, and the cell is freed once its last read
-// is requested. Beats pass through an asynchronous FIFO to the m_axis
-// register at one per cycle, across cell and packet boundaries too.
+// each into its own holding entry, and beats pass through an asynchronous
+// FIFO to the m_axis register at one per cycle. A taken cell is freed only
+// once its packet has started on m_axis, so that the packets whose beats a
+// port reset clears from the FIFO can be read again from their first cell.
 module ras_egress
   import kayagum_pkg::*;
 (
@@ -58,6 +59,34 @@ module ras_egress
       fields.beats = length_minus_one[5:3] + 3'd1;
     return fields;
   endfunction
+
+  // Packet numbers run modulo 32, and at most 16 are ever in flight
+  function automatic logic packet_started(input logic [4:0] packet, input logic [4:0] started);
+    return 5'(started - packet - 5'd1) < 5'd16;
+  endfunction
+
+  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int b = 3; b >= 0; b--)
+      binary[b] = binary[b + 1] ^ gray[b];
+    return binary;
+  endfunction
+
+  // Kept cells, in the order taken
+  localparam int KEEP_DEPTH = 16;
+
+  logic [KEEP_DEPTH-1:0][6:0] keep_cell;
+  logic [KEEP_DEPTH-1:0][4:0] keep_packet;
+  logic [4:0]                 keep_head;
+  logic [4:0]                 keep_done;
+  logic [4:0]                 keep_landed;
+  logic [4:0]                 keep_replay;
+  logic [4:0]                 keep_tail;
+  logic [4:0]                 land_packet;
+  logic [4:0]                 started_count;
+  logic                       rewind_pending;
+  logic                       rewind;
 
   // Read pipeline: request, wait, land
   logic       request_header;
@@ -229,16 +258,14 @@ module ras_egress
   assign cell_end = half == fields.beats - 3'd1;
   assign packet_end = cell_end && fields.last;
 
-  // Drop of a packet cut by a FIFO reset
-  logic emit_in_packet;
-  logic drop_mode;
+  // Beats are dropped from a FIFO reset until the rewind
   logic drop;
   logic beat_push;
   logic beat_consume;
   logic head_consume;
   logic fifo_wr_ready;
 
-  assign drop = drop_mode || (emit_in_packet && !fifo_live);
+  assign drop = rewind_pending || !fifo_live;
   assign beat_push = word_ready && !drop;
   assign beat_consume = word_ready && (drop || fifo_wr_ready);
   assign head_consume = beat_consume && !emit_active;
@@ -261,8 +288,9 @@ module ras_egress
       emit_active <= 1'b0;
       emit_half <= 3'd0;
       current_fields <= '0;
-      emit_in_packet <= 1'b0;
-      drop_mode <= 1'b0;
+    end else if (rewind) begin
+      emit_active <= 1'b0;
+      emit_half <= 3'd0;
     end else begin
       if (head_consume) begin
         emit_slot <= !emit_slot;
@@ -272,44 +300,44 @@ module ras_egress
         emit_active <= !cell_end;
         emit_half <= half + 3'd1;
       end
-      if (beat_consume && packet_end) begin
-        emit_in_packet <= 1'b0;
-        drop_mode <= 1'b0;
-      end else begin
-        if (beat_consume)
-          emit_in_packet <= 1'b1;
-        if (emit_in_packet && !fifo_live)
-          drop_mode <= 1'b1;
-      end
     end
   end
 
-  // Take of the next cell. While the FIFO is in reset only the rest of the
-  // packet in progress is taken, which needs the last taken header.
-  logic take_slot;
-  logic recent_slot;
-  logic taken_known;
-  logic taken_ends_packet;
-  logic take_allowed;
-  logic take_cell;
+  // Take of the next cell, from the kept cells while a rewind is replayed and
+  // from the ready list otherwise. From a FIFO reset to the rewind only the
+  // rest of a packet that has started on m_axis is taken, which needs the
+  // last taken header.
+  logic       take_slot;
+  logic       recent_slot;
+  logic       taken_known;
+  logic       take_allowed;
+  logic       take_ready;
+  logic       replaying;
+  logic       keep_full;
+  logic       take_new;
+  logic       take_cell;
+  logic [6:0] take_number;
 
-  assign take_allowed = fifo_live || (taken_known && !taken_ends_packet);
-  assign out_ready = !slot_busy[take_slot] && take_allowed;
-  assign take_cell = out_valid && out_ready;
+  assign replaying = keep_replay != keep_tail;
+  assign keep_full = 5'(keep_tail - keep_head) == 5'(KEEP_DEPTH);
+  assign take_allowed = (fifo_live && !rewind_pending) || (taken_known && packet_started(land_packet, started_count));
+  assign take_ready = !slot_busy[take_slot] && take_allowed;
+  assign out_ready = take_ready && !replaying && !keep_full;
+  assign take_new = out_valid && out_ready;
+  assign take_cell = take_new || (take_ready && replaying);
+  assign take_number = replaying ? keep_cell[keep_replay[3:0]] : out_cell;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_slot <= 1'b0;
       recent_slot <= 1'b0;
       taken_known <= 1'b1;
-      taken_ends_packet <= 1'b1;
     end else if (take_cell) begin
       take_slot <= !take_slot;
       recent_slot <= take_slot;
       taken_known <= 1'b0;
     end else if (land_head && land_slot == recent_slot) begin
       taken_known <= 1'b1;
-      taken_ends_packet <= land_fields.last;
     end
   end
 
@@ -391,7 +419,7 @@ module ras_egress
       slot_body_done <= body_done_next;
       slot_head_sent <= head_sent_next;
       if (take_cell)
-        slot_cell[take_slot] <= out_cell;
+        slot_cell[take_slot] <= take_number;
       entry_full <= (entry_full | land_store) & ~consume_word;
       entry_pending <= entry_pending & ~land_store;
       if (body_read)
@@ -399,7 +427,63 @@ module ras_egress
     end
   end
 
-  // Read requests, and the free of a cell once its last read is requested
+  // Frees and rewind. A cell is freed once its reads are all requested and
+  // its packet has started on m_axis. After a FIFO reset the pipeline drains,
+  // dropping its beats, and the rewind then takes the cells of every packet
+  // that had not started once more, from the first.
+  logic free_ready;
+  logic pipeline_idle;
+
+  assign free_ready = keep_head != keep_done && packet_started(keep_packet[keep_head[3:0]], started_count);
+  assign pipeline_idle = slot_busy == 2'b00 && !ras_rd_en && !wait_valid && !land_valid
+                      && entry_full == 3'b000 && entry_pending == 3'b000;
+  assign rewind = rewind_pending && !take_allowed && pipeline_idle && !free_ready;
+
+  always_ff @(posedge clk) begin
+    if (take_new)
+      keep_cell[keep_tail[3:0]] <= out_cell;
+    if (land_head)
+      keep_packet[keep_landed[3:0]] <= land_packet;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keep_head <= 5'd0;
+      keep_done <= 5'd0;
+      keep_landed <= 5'd0;
+      keep_replay <= 5'd0;
+      keep_tail <= 5'd0;
+      land_packet <= 5'd0;
+      rewind_pending <= 1'b0;
+    end else if (rewind) begin
+      keep_done <= keep_head;
+      keep_landed <= keep_head;
+      keep_replay <= keep_head;
+      land_packet <= started_count;
+      rewind_pending <= !fifo_live;
+    end else begin
+      assert (rst_n !== 1'b1 || 5'(keep_tail - keep_head) <= 5'(KEEP_DEPTH));
+      assert (rst_n !== 1'b1 || 5'(keep_done - keep_head) <= 5'(keep_landed - keep_head));
+      assert (rst_n !== 1'b1 || 5'(keep_landed - keep_head) <= 5'(keep_replay - keep_head));
+      assert (rst_n !== 1'b1 || 5'(keep_replay - keep_head) <= 5'(keep_tail - keep_head));
+      if (free_ready)
+        keep_head <= keep_head + 5'd1;
+      if (body_finish)
+        keep_done <= keep_done + 5'd1;
+      if (land_head)
+        keep_landed <= keep_landed + 5'd1;
+      if (land_head && land_fields.last)
+        land_packet <= land_packet + 5'd1;
+      if (take_cell)
+        keep_replay <= keep_replay + 5'd1;
+      if (take_new)
+        keep_tail <= keep_tail + 5'd1;
+      if (!fifo_live)
+        rewind_pending <= 1'b1;
+    end
+  end
+
+  // Read requests and frees
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ras_rd_en <= 1'b0;
@@ -411,11 +495,11 @@ module ras_egress
       free_cell <= 7'd0;
     end else begin
       ras_rd_en <= take_cell || body_read;
-      free_valid <= body_finish;
-      if (body_finish)
-        free_cell <= slot_cell[body_slot];
+      free_valid <= free_ready;
+      if (free_ready)
+        free_cell <= keep_cell[keep_head[3:0]];
       if (take_cell) begin
-        ras_rd_addr <= {out_cell, 2'd0};
+        ras_rd_addr <= {take_number, 2'd0};
         request_header <= 1'b1;
         request_slot <= take_slot;
         request_word <= 2'd0;
@@ -427,14 +511,14 @@ module ras_egress
     end
   end
 
-  // One drop is counted for a FIFO reset that catches a packet on its way
-  // out. The port side may still be sending a packet that the ring side has
-  // finished, so its busy flag is carried over and held for four cycles,
-  // long enough to be seen even when the port side enters reset first.
+  // One drop is counted for a FIFO reset that catches a packet that has
+  // started on m_axis. The port side's open flag is carried over and held for
+  // four cycles, long enough to be seen even when the port side enters reset
+  // first.
   logic       fifo_live_seen;
   logic       fifo_fall;
-  logic       port_busy;
-  logic       port_busy_sync;
+  logic       port_open;
+  logic       port_open_sync;
   logic [2:0] busy_hold;
 
   assign fifo_fall = fifo_live_seen && !fifo_live;
@@ -442,8 +526,8 @@ module ras_egress
   sync_cell u_busy_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .d    (port_busy),
-    .q    (port_busy_sync)
+    .d    (port_open),
+    .q    (port_open_sync)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -453,12 +537,46 @@ module ras_egress
       ev_egress_drop <= 1'b0;
     end else begin
       fifo_live_seen <= fifo_live;
-      if (port_busy_sync)
+      if (port_open_sync)
         busy_hold <= 3'd4;
       else if (busy_hold != 3'd0)
         busy_hold <= busy_hold - 3'd1;
-      ev_egress_drop <= fifo_fall && (emit_in_packet || busy_hold != 3'd0);
+      ev_egress_drop <= fifo_fall && busy_hold != 3'd0;
     end
+  end
+
+  // Packets started on m_axis, counted on the port side and carried over in
+  // Gray code. The ring side holds its count while the FIFO is in reset, so a
+  // packet whose first beat is taken in about the last two cycles before a
+  // port reset reaches the ring side is not counted, and is sent again whole.
+  logic [4:0] start_gray;
+  logic [4:0] start_gray_sync;
+  logic [4:0] start_synced;
+  logic [4:0] start_seen;
+
+  for (genvar b = 0; b < 5; b++) begin : g_start_sync
+    sync_cell u_sync (
+      .clk  (clk),
+      .rst_n(fifo_rst_n),
+      .d    (start_gray[b]),
+      .q    (start_gray_sync[b])
+    );
+  end
+
+  assign start_synced = gray_to_binary(start_gray_sync);
+
+  always_ff @(posedge clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n)
+      start_seen <= 5'd0;
+    else
+      start_seen <= start_synced;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      started_count <= 5'd0;
+    else if (fifo_live)
+      started_count <= started_count + 5'(start_synced - start_seen);
   end
 
   // Beat FIFO
@@ -530,9 +648,10 @@ module ras_egress
       m_axis_tuser <= 3'd0;
       open_out <= 1'b0;
       cut_pending <= 1'b0;
-      port_busy <= 1'b0;
+      port_open <= 1'b0;
     end else begin
-      port_busy <= m_axis_tvalid || open_out || fifo_rd_valid;
+      if (m_axis_tvalid && m_axis_tready)
+        port_open <= !m_axis_tlast;
       if (port_pop) begin
         m_axis_tvalid <= 1'b1;
         m_axis_tdata <= port_data;
@@ -555,6 +674,24 @@ module ras_egress
         cut_pending <= 1'b0;
       else if (!port_fifo_live && open_out)
         cut_pending <= 1'b1;
+    end
+  end
+
+  // Start count. The closing beat of a cut packet starts nothing.
+  logic       port_start;
+  logic [4:0] start_count;
+  logic [4:0] start_count_next;
+
+  assign port_start = m_axis_tvalid && m_axis_tready && !port_open && !m_axis_tuser[2];
+  assign start_count_next = start_count + 5'd1;
+
+  always_ff @(posedge port_clk or negedge port_fifo_rst_n) begin
+    if (!port_fifo_rst_n) begin
+      start_count <= 5'd0;
+      start_gray <= 5'd0;
+    end else if (port_start) begin
+      start_count <= start_count_next;
+      start_gray <= start_count_next ^ (start_count_next >> 1);
     end
   end
 

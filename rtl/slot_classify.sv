@@ -48,6 +48,10 @@ module slot_classify
       cl_data <= eb_data;
       cl_start <= eb_start;
       cl_word <= eb_start ? 2'd0 : cl_word + 2'd1;
+      // Filler words are an empty slot with the token clear. The check waits
+      // for a known reset, which the synchronizer gives only after two edges
+      // at power-up.
+      assert (rst_n !== 1'b1 || eb_live || eb_data == '0);
     end
   end
 
@@ -72,12 +76,6 @@ module slot_classify
       cl_src <= source;
       cl_dst <= dest;
     end
-  end
-
-  // Filler words from the elastic buffer are an empty slot with the token clear
-  always_ff @(posedge clk) begin
-    if (!eb_live)
-      assert (eb_data == '0);
   end
 
 endmodule

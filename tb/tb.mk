@@ -56,7 +56,7 @@ $(TB_BINARY): $(TB_BUILD)/files.f $(TB_RTL) $(TB_FILES) $(TB_MODELS)
 # One run: the verdict is the last line that the bench prints
 define tb_verdict
   if grep -q 'BENCH FAIL\|%Error\|^ERROR at' $(1) || \
-     [ "$$(grep -v '^- ' $(1) | tail -n 1)" != "BENCH PASS" ]; then \
+     [ "$$(grep -v '^- $(if $(SIM_FOURSTATE_NOTES),\|$(SIM_FOURSTATE_NOTES))' $(1) | tail -n 1)" != "BENCH PASS" ]; then \
     echo "FAIL  $(2)"; grep -m 5 '^ERROR at\|%Error' $(1); false; \
   else echo "pass  $(2)"; fi
 endef

@@ -16,6 +16,7 @@ module tb_axis_source (
 
   // The packet on offer, kept as plain data
   bit offered = 0;
+  bit beat_gone = 0;
   byte unsigned offered_data[$];
   logic [4:0] offered_dest = '0;
   logic [1:0] offered_class = '0;
@@ -140,13 +141,16 @@ module tb_axis_source (
         tb_error("s_axis beat taken while the port side is in reset");
       record_beat();
       offered_beat++;
-      tvalid = 0;
+      beat_gone = 1;
       if (tlast)
         offered = 0;
     end
 
     if (port_rst_n) begin
       #1;
+      if (beat_gone)
+        tvalid = 0;
+      beat_gone = 0;
       if (!offered && source_run)
         draw_packet();
       if (!offered) begin
@@ -164,6 +168,7 @@ module tb_axis_source (
   // The MAC is reset with port_rst_n and offers again as soon as it ends
   always @(negedge port_rst_n) begin
     tvalid = 0;
+    beat_gone = 0;
     offered = 0;
     port_reset_catch();
   end
