@@ -94,6 +94,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps in scan flops after the floorplan and stitches the chains after the first global placement."
 
+# AHB inputs that the register map has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize*", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "Every access acts on the whole word at haddr[11:2] whatever its size, a transfer is taken on htrans[1] alone (NONSEQ and SEQ alike), and no writable register is wider than 16 bits."
+
 # Crossings
 [[crossing]]
 scheme = "reset"
@@ -115,9 +121,10 @@ from = [
   "u_seg_ingress.u_fifo.rd_gray",
   "u_ras_egress.u_beat_fifo.wr_gray",
   "u_ras_egress.u_beat_fifo.rd_gray",
-  "u_ras_egress.port_busy",
+  "u_ras_egress.port_open",
+  "u_ras_egress.start_gray",
 ]
-reason = "Gray-coded FIFO pointers, one sync_cell a bit, and the egress port's busy level."
+reason = "Gray-coded FIFO pointers and the Gray count of packets started on m_axis, one sync_cell a bit, and the level that says a packet is open on m_axis."
 
 [[crossing]]
 scheme = "qualified"
