@@ -7,15 +7,30 @@ has a short record beside this file. Setup slack is at the slow corner (ss,
 estimate. Hold is judged only once the clock trees are built, and design
 rules only after detailed routing.
 
-==================  ==============================  ========  ========  =====  ==========  =====  ==================================
-Run                 Stage reached                   WNS (ns)  TNS (ns)  Hold   Overflow    DRC    Area
-==================  ==============================  ========  ========  =====  ==========  =====  ==================================
-place-l-ring        power grid, VGND open           n/a       n/a       n/a    n/a         n/a    n/a
-place-constraints   placement, constraint check     n/a       n/a       n/a    n/a         n/a    n/a
-place-tx-pins (1)   placement, legalized            +0.906    0.00      n/a    0           n/a    625,765 um2 with taps (45.3%)
-place-tx-pins (2)   placement, legalized            +1.025    0.00      n/a    0           n/a    625,429 um2 with taps (45.3%)
-==================  ==============================  ========  ========  =====  ==========  =====  ==================================
+=================  =============================  ========  ========  =========  ========  =====  =============================
+Run                Stage reached                  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area
+=================  =============================  ========  ========  =========  ========  =====  =============================
+place-l-ring       power grid, VGND open          n/a       n/a       n/a        n/a       n/a    n/a
+place-constraints  placement, constraint check    n/a       n/a       n/a        n/a       n/a    n/a
+place-tx-pins (1)  placement, legalized           +0.906    0.00      n/a        0         n/a    625,765 um2 with taps (45.3%)
+place-tx-pins (2)  placement, legalized           +1.025    0.00      n/a        0         n/a    625,429 um2 with taps (45.3%)
+clock-macro-pins   clock tree, estimates          +1.561    0.00      n/a        n/a       n/a    625,429 um2 with taps (45.3%)
+route-pins (1)     detailed route, pins off grid  n/a       n/a       n/a        0         1,824  n/a
+route-pins (2)     final, GDS                     +0.893    0.00      +0.086     0         0      702,571 um2 with taps (46.4%)
+hold-margin (1)    final, GDS                     +1.105    0.00      +0.014     0         0      738,281 um2 with taps (46.9%)
+hold-margin (2)    final, GDS                     +0.978    0.00      +0.073     0         0      739,011 um2 with taps (46.9%)
+clock-insertion    final, GDS                     +0.918    0.00      +0.072     0         0      736,872 um2 with taps (46.9%)
+=================  =============================  ========  ========  =========  ========  =====  =============================
 
-Overflow is that of a global route on met1 to met4 after placement, which
-the flow runs as a congestion estimate. Area counts standard cells with
-taps, and the percentage adds the macros over the L-shaped core.
+Overflow is that of a global route on met1 to met4. After placement the
+flow runs one as a congestion estimate, and the routed runs give that of
+their own global route, against the full track capacity. Area counts
+standard cells with taps, and the percentage adds the macros over the
+L-shaped core.
+
+In the routed runs, WNS and TNS come from extraction with the kit's max
+rules and hold from its min rules, worst over ss, tt and ff. route-pins
+(2) used the nominal rules for both. The first detailed route stopped
+with its violations at the pins, and its final report was read without
+wires, so its slack is left out. The last row is the one that the clock
+and hold-buffer targets were judged on (clock-insertion, hold-margin).

@@ -303,9 +303,10 @@ class Checker:
             sides.append("west")
         if y1 == self.height:
             sides.append("north")
-        if x1 == self.half_w and y1 <= self.half_h:
+        inset = self.settings.get("notch_pin_inset_um", 0) * self.um
+        if 0 <= self.half_w - x1 <= inset and y1 <= self.half_h:
             sides.append("notch_vertical")
-        if y0 == self.half_h and x0 >= self.half_w:
+        if 0 <= y0 - self.half_h <= inset and x0 >= self.half_w:
             sides.append("notch_horizontal")
         return sides
 

@@ -1,65 +1,43 @@
-# Kayagum-SAR clock trees, a first draft that CI does not run yet
+# Kayagum-SAR clock trees
 source [file join [file dirname [info script]] setup.tcl]
-load_stage placed
+load_stage placed all
 read_constraints
 free_scan_enable
-set block [ord::get_db_block]
 
-# The tree builder would give the SRAM clock pins a macro tree of their
-# own, early against the flops, which turns every address and data pin into
-# a hold repair. They come off the clock nets here and go back on the
-# register tree once it is built.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-      lappend macro_clocks $iterm
-      $iterm disconnect
-    }
-  }
-}
+place_clock_muxes $scan_domains $clock_mux_master
+distribute_scan_clock $scan_clock_port $scan_domains $clock_root_buffer $scan_clock_spacing_um
+detailed_placement
 
+# The SRAM clock pins stay on ring_clk. The tree builder takes them as
+# sinks and clocks them within the flops' spread, so they need no leaf nets
+# of their own (run record clock-macro-pins).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter_um -repair_clock_nets
+  -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter_um \
+  -max_slew $clock_max_slew_ns -max_skew $clock_max_skew_ns -apply_ndr $clock_ndr
+remove_port_buffers $scan_domains
+size_macro_clock_drivers
 
-# Each SRAM clock pin joins the leaf net of the nearest ring_clk flop, so it
-# sees the latency of the registers around the macro
-set ring_flops {}
-foreach flop [scan_flops] {
-  if {[clock_domain $flop] eq "ring_clk"} {
-    lappend ring_flops $flop
-  }
-}
-foreach iterm $macro_clocks {
-  lassign [inst_center [$iterm getInst]] x y
-  set nearest ""
-  set best 1e18
-  foreach flop $ring_flops {
-    lassign [inst_center $flop] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $flop
-    }
-  }
-  $iterm connect [[$nearest findITerm CLK] getNet]
-}
+# hclk has a shallow tree, and its flops read ring_clk registers directly
+match_clock_latency hclk ring_clk $clock_delay_buffer $clock_latency_tolerance_ns
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+
 detailed_placement
 check_placement -verbose
 global_connect
+check_supplies
 
-# Latency and skew per domain. ring_clk and hclk must come out within
-# 0.3 ns of each other; their balancing is the next step of this script.
-report_clock_latency
-report_clock_skew -setup
-report_clock_slack
+# Reports
+estimate_parasitics -placement
+foreach corner [dict keys $corner_libs] {
+  puts "Clock latency at $corner"
+  report_clock_latency -scenes $corner
+}
+report_cts -out_file $build/reports/clock_tree.rpt
+report_corner_slack
 
 save_stage clock

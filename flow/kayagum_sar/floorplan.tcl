@@ -120,19 +120,23 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # Pins. Horizontal edges take vertical-layer pins and vertical edges take
-# horizontal-layer pins, below the ring layers.
+# horizontal-layer pins, below the ring layers. The router takes the
+# notch itself for an obstruction, so pins there stop a spacing short of
+# it.
 set pin_gap 10.0
+set pin_notch_x [expr {$half_w - $notch_pin_inset_um}]
+set pin_notch_y [expr {$half_h + $notch_pin_inset_um}]
 set corner_pins [ports_matching $pins_corner]
 set corner_top [expr {$half_h - $margin - $pin_gap}]
 set corner_bottom [expr {$corner_top - $pin_gap * ([llength $corner_pins] - 1)}]
-place_pin_line $corner_pins $pin_layer_hor east $half_w $corner_top $half_w $corner_bottom
+place_pin_line $corner_pins $pin_layer_hor east $pin_notch_x $corner_top $pin_notch_x $corner_bottom
 
 # The transmit pins stay near the inner corner, by the slot access logic
 # that drives them, rather than spread down the whole notch edge
 set tx_pins [lreverse [ports_matching $pins_notch_vertical]]
 set tx_top [expr {$corner_bottom - 2 * $pin_gap}]
-place_pin_line $tx_pins $pin_layer_hor east $half_w $tx_top \
-  $half_w [expr {$tx_top - $tx_pin_pitch_um * ([llength $tx_pins] - 1)}]
+place_pin_line $tx_pins $pin_layer_hor east $pin_notch_x $tx_top \
+  $pin_notch_x [expr {$tx_top - $tx_pin_pitch_um * ([llength $tx_pins] - 1)}]
 
 # rx_clk, rx_rst_n and rx_start in the middle of the receive bus keep the
 # rx_clk tree short
@@ -141,8 +145,8 @@ set rx_data [lsearch -all -inline $rx_ports rx_data*]
 set rx_other [lsearch -all -inline -not $rx_ports rx_data*]
 set rx_half [expr {[llength $rx_data] / 2}]
 set rx_pins [concat [lrange $rx_data 0 [expr {$rx_half - 1}]] $rx_other [lrange $rx_data $rx_half end]]
-place_pin_line $rx_pins $pin_layer_ver south [expr {$small_x + $small_w + $channel}] $half_h \
-  [expr {$die_w - $margin - $pin_gap}] $half_h
+place_pin_line $rx_pins $pin_layer_ver south [expr {$small_x + $small_w + $channel}] $pin_notch_y \
+  [expr {$die_w - $margin - $pin_gap}] $pin_notch_y
 
 set band_bottom [expr {$upper_y + $macro_h + $channel}]
 set band_top [expr {$ras_lower_y - $channel}]

@@ -7,7 +7,8 @@ read_constraints
 check_constrained
 free_scan_enable
 
-# Repair and legalization
+# Repair and legalization. Sign-off wants a buffer at every port.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

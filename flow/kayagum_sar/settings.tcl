@@ -19,6 +19,7 @@ set tap_distance_um 14
 set pin_layer_hor met3
 set pin_layer_ver met2
 set pin_length_um 1.0
+set notch_pin_inset_um 0.5
 set signal_layers met1-met4
 set clock_layers met3-met4
 
@@ -67,10 +68,45 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 # Global placement
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set place_density 0.35
+
+# Corners: setup at the slow one, hold at all three
 set slow_lib sky130_fd_sc_hd__ss_100C_1v60
+set typical_lib sky130_fd_sc_hd__tt_025C_1v80
+set fast_lib sky130_fd_sc_hd__ff_n40C_1v95
 
 # Clock trees
+set clock_mux_master sky130_fd_sc_hd__mux2_8
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set clock_cluster_size 20
-set clock_cluster_diameter_um 60
+# Inverters: a buffer tree reached 3.8 ns of insertion at ss
+set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set clock_tree_buffer sky130_fd_sc_hd__clkinv_16
+set clock_leaf_buffer sky130_fd_sc_hd__clkinv_8
+set clock_cluster_size 30
+set clock_cluster_diameter_um 200
+set clock_max_slew_ns 0.15
+set clock_max_skew_ns 0.3
+set clock_ndr half
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_latency_tolerance_ns 0.15
+set scan_clock_port scan_clk
+set scan_clock_spacing_um 1200
+
+# Repair after the trees
+set setup_margin_ns 0.1
+set hold_margin_ns 0.15
+set hold_buffer_percent 10
+set hold_prefix hold_buffer_
+# Slew and load margins, in percent of the limits, for what extraction
+# with the kit's max rules adds at ss
+set slew_margin_pct 20
+set cap_margin_pct 20
+
+# Routing
+# Capacity held back from global routing on each layer, so that detailed
+# routing finds room at the pins
+set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# Fill
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

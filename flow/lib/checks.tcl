@@ -151,6 +151,25 @@ proc check_constrained {} {
   }
 }
 
+# Worst setup and hold slack per clock at each corner
+proc report_corner_slack {} {
+  puts [format "%-10s %-6s %10s %10s" clock corner "setup (ns)" "hold (ns)"]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach corner [lmap scene [get_scenes] {get_name $scene}] {
+      set figures {}
+      foreach delay {max min} {
+        set paths [find_timing_paths -path_delay $delay -group_path_count 1 -path_group $clock -scenes $corner]
+        if {[llength $paths] == 0} {
+          lappend figures "-"
+        } else {
+          lappend figures [format "%.3f" [get_property [lindex $paths 0] slack]]
+        }
+      }
+      puts [format "%-10s %-6s %10s %10s" $clock $corner {*}$figures]
+    }
+  }
+}
+
 proc report_clock_slack {} {
   puts [format "%-12s %10s" clock "WNS (ns)"]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
@@ -206,6 +225,9 @@ proc report_l_utilization {} {
   set macros 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -215,4 +237,49 @@ proc report_l_utilization {} {
   }
   puts [format "Utilization of the L: %.1f%% (cells with taps %.0f um2, macros %.0f um2, core %.0f um2)" \
     [expr {100 * ($cells + $macros) / $core}] $cells $macros $core]
+}
+
+# Hold repair's new cells get a prefix of their own, so that their area
+# can be reported apart
+proc name_hold_buffers {before} {
+  set known [dict create]
+  set index 0
+  foreach name $before {
+    dict set known $name 1
+    if {[regexp "^$::hold_prefix\\d+$" $name]} {
+      set index [expr {max($index, [string range $name [string length $::hold_prefix] end])}]
+    }
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $known $name] || [string match "$::hold_prefix*" $name]} {
+      continue
+    }
+    if {![$inst rename "$::hold_prefix[incr index]"]} {
+      error "cannot rename $name to $::hold_prefix$index"
+    }
+    incr count
+  }
+  puts "Hold repair: $count new cells named $::hold_prefix*"
+}
+
+proc report_hold_buffers {} {
+  set hold 0.0
+  set count 0
+  set cells 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cells [expr {$cells + $area}]
+    if {[string match "$::hold_prefix*" [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr count
+    }
+  }
+  puts [format "Hold buffers: %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+    $count $hold [expr {100 * $hold / $cells}] $cells]
 }

@@ -124,9 +124,27 @@ proc place_pin_line {pins layer facing x0 y0 x1 y1} {
   foreach pin $pins {
     set x [expr {$x0 + $index * $step_x}]
     set y [expr {$y0 + $index * $step_y}]
+    if {$facing in {west east}} {
+      set y [snap_to_track $layer y $y]
+    } else {
+      set x [snap_to_track $layer x $x]
+    }
     place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size -placed_status
     incr index
   }
+}
+
+# Nearest routing track of a layer, in microns. Pins off the tracks leave
+# the router wires off the manufacturing grid.
+proc snap_to_track {layer_name axis value} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set steps [expr {round(double([dbu $value] - $origin) / $step)}]
+  return [microns [expr {$origin + $steps * $step}]]
 }
 
 # Port names matching any of the patterns, in bit order

@@ -6,9 +6,42 @@ proc read_views {} {
   }
 }
 
-proc load_stage {name} {
+# Slow, typical and fast corners in one session, each with the SRAMs'
+# typical view
+proc read_corner_views {} {
+  define_corners {*}[dict keys $::corner_libs]
+  dict for {corner library} $::corner_libs {
+    read_liberty -corner $corner $::kit/sky130_fd_sc_hd/lib/$library.lib
+    foreach file $::sram_liberty_files {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Stages before the tree time the slow corner alone, those after it all
+# three
+proc load_stage {name {corners slow}} {
+  if {$corners eq "all"} {
+    read_corner_views
+  }
   read_db $::build/$name.odb
-  read_views
+  if {$corners ne "all"} {
+    read_views
+  }
+  run_hook load
+}
+
+# Commands of the place-and-route tool's own live in hook files outside
+# the flow, one file for each point of the flow that needs them
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+    return
+  }
+  set file [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $file]} {
+    puts "Hook: $file"
+    source $file
+  }
 }
 
 proc save_stage {name} {
@@ -20,7 +53,10 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
   set_wire_rc -signal -layer met2
   set_wire_rc -clock -layer met3
+  run_hook parasitics
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  # A tie cell that abuts some cells breaks the kit's npc.2 rule
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
 
 # The functional constraints hold scan_en low. Placement and repair leave

@@ -1,0 +1,259 @@
+# Clock tree procedures: muxes, root buffers and latency matching
+
+proc is_clock_repeater {master} {
+  return [regexp {__(clk)?(buf|inv)_\d+$} [$master getName]]
+}
+
+proc is_inverter {master} {
+  return [regexp {__(clk)?inv_\d+$} [$master getName]]
+}
+
+# Clock mux whose functional input is on the port's net
+proc clock_mux_of {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A0" && [string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no clock mux on port $port"
+}
+
+# Nearest point of the L-shaped core to a point, a margin inside it
+proc nearest_core_point {x y margin} {
+  lassign [core_edges] x0 y0 x1 y1 notch_x notch_y
+  set best ""
+  set best_distance 1e18
+  foreach arm [list [list $x0 $notch_y $x1 $y1] [list $x0 $y0 $notch_x $notch_y]] {
+    lassign $arm ax0 ay0 ax1 ay1
+    set px [expr {min(max($x, $ax0 + $margin), $ax1 - $margin)}]
+    set py [expr {min(max($y, $ay0 + $margin), $ay1 - $margin)}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $px $py]
+    }
+  }
+  return $best
+}
+
+# The placer pulls each clock mux toward scan_clk and scan_mode, up to
+# 880 um from its functional clock pin, and the tree builder moves, copies
+# and resizes it further. Each mux goes back beside its pin at the given
+# size and is kept there with dont_touch, so the tree starts at the pin.
+proc place_clock_muxes {ports master} {
+  foreach port $ports {
+    set mux [clock_mux_of $port]
+    $mux swapMaster [[ord::get_db] findMaster $master]
+    set pin [lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0]
+    set box [$pin getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [nearest_core_point $x $y 5] px py
+    $mux setLocation [dbu $px] [dbu $py]
+    set_dont_touch [get_cells [$mux getName]]
+    puts [format "%-36s beside %-8s at %7.1f %7.1f" [$mux getName] $port $px $py]
+  }
+}
+
+# Mean latency at the register clock pins of a clock, late, at the
+# slowest corner loaded
+proc mean_register_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e9} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock $clock reaches no register"
+  }
+  return [expr {$total / $count}]
+}
+
+# Clock buffers in series right behind a clock's port until its mean
+# latency comes within a tolerance of the reference clock's. They sit
+# ahead of the clock mux, so the shift tree keeps its own latency.
+proc match_clock_latency {clock reference buffer tolerance} {
+  set port [[ord::get_db_block] findBTerm $clock]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  lassign [nearest_core_point [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]] 5] x y
+  set index 0
+  while {1} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_register_latency $reference] - [mean_register_latency $clock]}]
+    puts [format "%s mean latency %.3f ns behind %s with %d delay buffers" $clock $gap $reference $index]
+    if {$gap < $tolerance} {
+      break
+    }
+    if {$index >= 20} {
+      error "$clock still $gap ns early after $index delay buffers"
+    }
+    insert_buffer -net [get_nets [[$port getNet] getName]] -buffer_cell $buffer \
+      -buffer_name ${clock}_delay_$index -net_name ${clock}_delay_$index -location [list $x $y]
+    incr index
+  }
+}
+
+# Remove a buffer and give its loads to its driver
+proc bypass_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output_term ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_term $iterm
+    }
+  }
+  set output [$output_term getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    error "[$buffer getName] drives port [$bterm getName]"
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $inst setDoNotTouch $kept
+  }
+  odb::dbNet_destroy $output
+}
+
+# The only load of a net, where it is a clock buffer
+proc lone_clock_buffer {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [is_clock_repeater [[lindex $loads 0] getMaster]]
+      && ![is_inverter [[lindex $loads 0] getMaster]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+# The tree builder puts its root buffer on the port, ahead of the clock mux
+# that stands beside it, which costs about 0.2 ns of insertion at ss. The
+# buffer goes and the port drives the mux directly.
+proc remove_port_buffers {ports} {
+  set block [ord::get_db_block]
+  foreach port $ports {
+    set buffer [lone_clock_buffer [[$block findBTerm $port] getNet]]
+    if {$buffer ne ""} {
+      puts "Removed [$buffer getName] behind $port"
+      bypass_buffer $buffer
+    }
+  }
+}
+
+# Repair left scan_clk as one chain of buffers and inverters, so that it
+# reached the hclk mux beside its pin by way of a loop 1,200 um long. The
+# chain goes, and each far mux gets a line of clock buffers, one for each
+# spacing of the way or part of it.
+proc distribute_scan_clock {port domains buffer spacing} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set muxes [lmap domain $domains {clock_mux_of $domain}]
+  set inputs [lmap mux $muxes {$mux findITerm A1}]
+
+  set repeaters {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || $iterm in $inputs} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![is_clock_repeater [$inst getMaster]]} {
+        error "$port reaches [$inst getName], which is no clock mux"
+      }
+      lappend repeaters $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  foreach mux $muxes pin $inputs {
+    $mux setDoNotTouch 0
+    $pin disconnect
+    $pin connect $net
+  }
+  foreach inst $repeaters {
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}}]
+    odb::dbInst_destroy $inst
+    foreach output $outputs {
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+
+  # Muxes within a tenth of the spacing hang on the port itself. The line
+  # to each far mux starts with a buffer at the pin, which drives that line
+  # alone.
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  lassign [nearest_core_point [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]] 5] x0 y0
+  set index 0
+  foreach mux $muxes {
+    lassign [lmap value [inst_center $mux] {microns $value}] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {$length < $spacing / 10 ? 0 : int(ceil($length / $spacing))}]
+    for {set step 0} {$step < $count} {incr step} {
+      set share [expr {double($step) / $count}]
+      set location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+      set repeater [insert_buffer -buffer_cell $buffer -load_pins [get_pins "[$mux getName]/A1"] \
+        -location $location -buffer_name scan_clk_repeater_$index -net_name scan_clk_line_$index]
+      set_dont_touch $repeater
+      incr index
+    }
+    set_dont_touch [get_cells [$mux getName]]
+  }
+  puts "scan_clk: [llength $repeaters] repeaters removed, $index clock buffers on lines to [llength $muxes] muxes"
+}
+
+# The leaves at the SRAM clock pins in the array channels drive up to 360 um
+# of wire, and their edges came out at 149 ps at tt, a picosecond under the
+# sign-off limit. Each such driver is set to the largest size of its kind.
+proc size_macro_clock_drivers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^clk\d+$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set name [[$cell getMaster] getName]
+        if {[regexp {^(sky130_fd_sc_hd__clk(buf|inv))_(\d+)$} $name -> family kind size] && $size != 16} {
+          $cell swapMaster [[ord::get_db] findMaster ${family}_16]
+          incr count
+        }
+      }
+    }
+  }
+  puts "SRAM clock drivers at their largest size: $count"
+}
