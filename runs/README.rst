@@ -20,6 +20,7 @@ route-pins (2)     final, GDS                     +0.893    0.00      +0.086    
 hold-margin (1)    final, GDS                     +1.105    0.00      +0.014     0         0      738,281 um2 with taps (46.9%)
 hold-margin (2)    final, GDS                     +0.978    0.00      +0.073     0         0      739,011 um2 with taps (46.9%)
 clock-insertion    final, GDS                     +0.918    0.00      +0.072     0         0      736,872 um2 with taps (46.9%)
+signoff-snapshot   sign-off, all checks           +1.162    0.00      +0.121     0         1      664,041 um2 (sign-off figure)
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
