@@ -31,11 +31,30 @@ $(LINT_STUBS):
 lint: $(LINT_STUBS)
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) rtl/lint.vlt $(RTL_FILES) $(LINT_STUBS)
 
+# Content signatures. A stage is redone when the content of its inputs
+# changes, not their dates: it depends on a signature file that is
+# rewritten only when the checksums of the files listed for it change.
+# Declare one with $(eval $(call signature_of,NAME,FILES)) and depend on
+# $(call signature,NAME).
+SIGNATURES := $(BUILD)/signatures
+signature = $(SIGNATURES)/$(1).md5
+
+define signature_of
+$(SIGNATURES)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include scripts/checks.mk
 include tb/tb.mk
 include model/model.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 # Sign-off command runs, each in its own folder
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -49,6 +68,27 @@ bench:
 
 early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff-early
+
+# Every level from a clean checkout to GDS and the hand-off views, then the
+# sign-off command and the project's own checks on the final layout. Every
+# step runs, and the target fails at the end if one of them failed.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_CORES ?= 8
+FINAL_NETLIST_CHECKS := CHECK_NETLIST=$(BUILD)/flow/final.v CHECK_FLOW_STAGE=$(BUILD)/flow/final.def
+SIGNOFF_OWN_CHECKS := check-floorplan clock-targets hold-buffers \
+  "scan-shift $(FINAL_NETLIST_CHECKS)" "reset-xcheck $(FINAL_NETLIST_CHECKS)"
+
+.PHONY: signoff
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) \
+	  2>&1 | tee $(BUILD)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "==== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "==== $$check FAILED"; }; \
+	done; \
+	exit $$status
 
 # What CI runs, step by step (.ci/run calls each prerequisite in turn)
 .PHONY: ci

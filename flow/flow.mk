@@ -72,22 +72,28 @@ $(CELL_LEF_COPY): $(CELL_LEF)
 	awk '/^MACRO sky130_fd_sc_hd__diode_/ { diode = 1 } /^END sky130_fd_sc_hd__diode_/ { diode = 0 } \
 	  !(diode && /ANTENNAGATEAREA/)' $< > $@
 
-$(FLOW_BUILD)/floorplan.odb: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_VIEWS) $(CELL_LEF_COPY)
+$(eval $(call signature_of,floorplan,$(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_VIEWS) $(CELL_LEF_COPY)))
+$(FLOW_BUILD)/floorplan.odb: $(call signature,floorplan)
 	$(call run_stage,floorplan)
 
-$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/pdn.tcl
+$(eval $(call signature_of,pdn,$(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/pdn.tcl))
+$(FLOW_BUILD)/pdn.odb: $(call signature,pdn)
 	$(call run_stage,pdn)
 
-$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/scan.tcl
+$(eval $(call signature_of,scan,$(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/scan.tcl))
+$(FLOW_BUILD)/scan.odb: $(call signature,scan)
 	$(call run_stage,scan)
 
-$(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/place.tcl $(FUNC_SDC_FILES)
+$(eval $(call signature_of,place,$(FLOW_BUILD)/scan.odb $(FLOW_DIR)/place.tcl $(FUNC_SDC_FILES)))
+$(FLOW_BUILD)/global.odb: $(call signature,place)
 	$(call run_stage,place)
 
-$(FLOW_BUILD)/chains.odb: $(FLOW_BUILD)/global.odb $(FLOW_DIR)/chains.tcl $(FUNC_SDC_FILES)
+$(eval $(call signature_of,chains,$(FLOW_BUILD)/global.odb $(FLOW_DIR)/chains.tcl $(FUNC_SDC_FILES)))
+$(FLOW_BUILD)/chains.odb: $(call signature,chains)
 	$(call run_stage,chains)
 
-$(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/chains.odb $(FLOW_DIR)/legalize.tcl $(FUNC_SDC_FILES)
+$(eval $(call signature_of,legalize,$(FLOW_BUILD)/chains.odb $(FLOW_DIR)/legalize.tcl $(FUNC_SDC_FILES)))
+$(FLOW_BUILD)/placed.def: $(call signature,legalize)
 	$(call run_stage,legalize)
 	@for stage in $(FLOW_STAGES); do \
 	  printf "%-10s %5s s\n" $$stage $$(cat $(FLOW_BUILD)/logs/$$stage.seconds); done
@@ -99,27 +105,33 @@ route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/clock.odb: $(FLOW_BUILD)/placed.def $(FLOW_DIR)/clock.tcl
+$(eval $(call signature_of,clock,$(FLOW_BUILD)/placed.def $(FLOW_DIR)/clock.tcl))
+$(FLOW_BUILD)/clock.odb: $(call signature,clock)
 	$(call run_stage,clock)
 
-$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/clock.odb $(FLOW_DIR)/repair.tcl
+$(eval $(call signature_of,repair,$(FLOW_BUILD)/clock.odb $(FLOW_DIR)/repair.tcl))
+$(FLOW_BUILD)/repair.odb: $(call signature,repair)
 	$(call run_stage,repair)
 
-$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/repair.odb $(FLOW_DIR)/groute.tcl
+$(eval $(call signature_of,groute,$(FLOW_BUILD)/repair.odb $(FLOW_DIR)/groute.tcl))
+$(FLOW_BUILD)/groute.odb: $(call signature,groute)
 	$(call run_stage,groute)
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl
+$(eval $(call signature_of,route,$(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl))
+$(FLOW_BUILD)/route.odb: $(call signature,route)
 	$(call run_stage,route)
 
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl
+$(eval $(call signature_of,final,$(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl))
+$(FLOW_BUILD)/final.def: $(call signature,final)
 	$(call run_stage,final)
 	@for stage in $(ROUTE_STAGES); do \
 	  printf "%-10s %5s s\n" $$stage $$(cat $(FLOW_BUILD)/logs/$$stage.seconds); done
 
 # The kit's cell layouts and the SRAMs' replace their abstracts
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/lib/merge_gds.py
+$(eval $(call signature_of,gds,$(FLOW_BUILD)/final.def flow/lib/merge_gds.py))
+$(FLOW_BUILD)/final.gds: $(call signature,gds)
 	@echo "flow: gds"
-	@$(GDS_TOOL) -zz -r flow/lib/merge_gds.py -rd design=$(abspath $<) -rd out=$(abspath $@) \
+	@$(GDS_TOOL) -zz -r flow/lib/merge_gds.py -rd design=$(abspath $(FLOW_BUILD)/final.def) -rd out=$(abspath $@) \
 	  -rd lefs="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(foreach macro,$(SRAM_MACROS),$(abspath $(FLOW_BUILD)/lef/$(macro).lef))" \
 	  -rd layouts="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)" \
 	  -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
