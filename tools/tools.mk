@@ -25,7 +25,9 @@ SYNTH_SDC := constraints/func.sdc
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) constraints/environment.sdc constraints/chains.tcl
+$(eval $(call signature_of,synth,tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) constraints/environment.sdc constraints/chains.tcl))
+
+$(SYNTH_NETLIST): $(call signature,synth)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: NUM_DEST=$(NUM_DEST), log in $(SYNTH_DIR)/synth.log"
 	@SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" NUM_DEST=$(NUM_DEST) THREADS=$(THREADS) \
