@@ -91,3 +91,17 @@ Hand-off views
 netlist, SPEF and the constraints of both modes under build/views/. The
 SRAM macros have typical Liberty only, so every timing figure of the
 block that passes through them is an estimate.
+
+Each Liberty model is written in a session of its own with only its
+corner loaded, from the functional constraints without their driving
+cells, so the fast model carries the fast clock-to-output. The models
+cover the functional mode only, and they leave out the block's internal
+crossing bounds, which never reach a port. Their input hold figures
+include the clock trees' insertion (at ss up to about 1.2 ns on the AHB
+inputs), which the chip must meet at the pins.
+
+The abstract's obstructions follow the L, but its SIZE is the bounding
+box, because LEF has no other outline. A chip-level placer therefore
+sees the notch as taken, so the SerDes is placed there by hand. The
+notch pins stand 0.5 um inside the die, and the obstructions stop at
+their outer ends.
