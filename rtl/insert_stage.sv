@@ -170,9 +170,9 @@ module insert_stage (
 
   always_ff @(posedge clk) begin
     if (ins_take)
-      assert (ins_valid);
+      assert (rst_n !== 1'b1 || ins_valid);
     if (land_valid)
-      assert (stage_state[land_stage] == STAGE_FILLING);
+      assert (rst_n !== 1'b1 || stage_state[land_stage] == STAGE_FILLING);
   end
 
 endmodule

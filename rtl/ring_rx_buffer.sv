@@ -266,7 +266,7 @@ module ring_rx_buffer (
   // Every word read must already be visible through the synchronized pointer
   always_ff @(posedge clk) begin
     if (read_word)
-      assert (fill_seen != 5'd0 && fill_seen <= 5'(DEPTH + 3));
+      assert (rst_n !== 1'b1 || (fill_seen != 5'd0 && fill_seen <= 5'(DEPTH + 3)));
   end
 
 endmodule

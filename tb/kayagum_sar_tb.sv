@@ -9,6 +9,7 @@ module kayagum_sar_tb;
   logic rx_clk = 0;
   logic port_clk = 0;
   logic scan_clk = 0;
+  logic scan_mode = 0;
   logic ring_rst_n = 0;
   logic hrst_n = 0;
   logic rx_rst_n = 0;
@@ -152,7 +153,7 @@ module kayagum_sar_tb;
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata   (ahb_hrdata),
     .ahb_hresp    (ahb_hresp),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_en      (1'b0),
     .scan_in      (16'h0000),
     .scan_out     (scan_out)
@@ -199,12 +200,13 @@ module kayagum_sar_tb;
   );
 
   tb_ring_peer u_peer (
-    .ring_clk(ring_clk),
-    .tx_data (tx_data),
-    .tx_start(tx_start),
-    .rx_clk  (rx_clk),
-    .rx_data (rx_data),
-    .rx_start(rx_start)
+    .ring_clk  (ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .tx_data   (tx_data),
+    .tx_start  (tx_start),
+    .rx_clk    (rx_clk),
+    .rx_data   (rx_data),
+    .rx_start  (rx_start)
   );
 
   tb_ring_monitor u_monitor (
@@ -480,6 +482,8 @@ module kayagum_sar_tb;
   endtask
 
   // Unmapped addresses, writes to read-only registers and hsize
+  localparam logic [11:0] UNMAPPED_COUNTER_ADDRESSES[3] = '{12'h134, 12'h140, 12'h180};
+
   task automatic check_register_map();
     logic [31:0] value;
     bit error;
@@ -489,6 +493,11 @@ module kayagum_sar_tb;
     u_ahb.write(12'h200, 32'h1234, error);
     if (!error)
       tb_error("write of unmapped 0x200 answered OKAY");
+    foreach (UNMAPPED_COUNTER_ADDRESSES[i]) begin
+      u_ahb.read(UNMAPPED_COUNTER_ADDRESSES[i], value, error);
+      if (!error)
+        tb_error($sformatf("read of unmapped %h answered OKAY", UNMAPPED_COUNTER_ADDRESSES[i]));
+    end
     u_ahb.write_ok(REG_ID, 32'h0);
     expect_reg(REG_ID, '1, ID_VALUE, "ID after a write");
     u_ahb.write_ok(REG_COUNTERS, 32'h55);
@@ -616,6 +625,7 @@ module kayagum_sar_tb;
   task automatic run_errors();
     int rotation;
     int spacing;
+    int tokens;
     config_t cfg;
     configure(node_config(1, 8));
     wait_first_token("errors");
@@ -650,6 +660,26 @@ module kayagum_sar_tb;
     else
       tb_note($sformatf("errors: token regenerated %0d slots after the last departure", spacing));
     check_rotation("errors, after regeneration", rotation);
+
+    // With TOKEN_TIMEOUT at zero a lost token stays lost. Once it is set
+    // again, far more rotations than that have passed, so a token starts at once.
+    cfg = config_now();
+    cfg.token_timeout = 0;
+    config_write(REG_TOKEN_TIMEOUT, 32'd0, cfg);
+    u_peer.corrupt_token = 1;
+    wait (u_peer.corrupt_token == 0);
+    tokens = mon_tx_tokens;
+    slots(20 * rotation);
+    if (mon_tx_tokens != tokens)
+      tb_error($sformatf("errors: %0d tokens left with TOKEN_TIMEOUT at zero", mon_tx_tokens - tokens));
+    cfg.token_timeout = 4;
+    config_write(REG_TOKEN_TIMEOUT, 32'd4, cfg);
+    count_certain(CNT_TOKEN_NEW);
+    slots(8);
+    if (mon_tx_tokens == tokens)
+      tb_error("errors: no token within 8 slots of setting TOKEN_TIMEOUT again");
+    slots(4 * rotation);
+    check_rotation("errors, after TOKEN_TIMEOUT was zero", rotation);
 
     // Payload CRC error on a peer cell
     u_peer.payload_error_next_cell = 1;
@@ -705,13 +735,14 @@ module kayagum_sar_tb;
     logic [31:0] value;
     config_t cfg;
     tb_packet packet;
+    tb_packet stale_packets[3];
     peer_master = 1;
     peer_hold_token = 1;
     configure(node_config(0, 4));
 
-    // Full segmentation buffer while the peer holds the token
-    source_dests.delete();
-    source_dests.push_back(PEER_ID);
+    // Full segmentation buffer while the peer holds the token, with cells
+    // for every destination queue and class
+    source_sweep = 1;
     source_always_valid = 1;
     source_run = 1;
     low_cycles = 0;
@@ -730,6 +761,7 @@ module kayagum_sar_tb;
                          taken_cells));
     tb_note($sformatf("buffers: tready fell with %0d cells taken and not yet sent", taken_cells));
     source_run = 0;
+    source_sweep = 0;
 
     // Token released, so the queue drains at QUOTA cells per rotation
     peer_hold_token = 0;
@@ -763,15 +795,25 @@ module kayagum_sar_tb;
     micro(5.0);
     peer_send = 0;
     micro(3.0);
-    packet = new_packet(GHOST_ID, DUT_ID, 2'd2);
-    fill_random(packet, 150);
-    u_peer.cells.push_back(packet.make_cell(0, 8'd40, GHOST_ID));
-    packet = new_packet(GHOST_ID, DUT_ID, 2'd2);
-    fill_random(packet, 30);
-    u_peer.cells.push_back(packet.make_cell(0, 8'd90, GHOST_ID));
+
+    // Open packets of two cells in all four classes, each cut by a first cell
+    // in the next slots, so that dropped chains queue behind one another
+    for (int c = 0; c < 4; c++) begin
+      packet = new_packet(GHOST_ID, DUT_ID, 2'(c));
+      fill_random(packet, 150);
+      u_peer.cells.push_back(packet.make_cell(0, 8'(40 + c), GHOST_ID));
+      u_peer.cells.push_back(packet.make_cell(1, 8'(41 + c), GHOST_ID));
+    end
+    for (int c = 0; c < 4; c++) begin
+      packet = new_packet(GHOST_ID, DUT_ID, 2'(c));
+      fill_random(packet, 30);
+      u_peer.cells.push_back(packet.make_cell(0, 8'(90 + c), GHOST_ID));
+    end
     micro(3.0);
 
-    // Stale context from a partial packet abandoned for more than three sweeps
+    // Stale contexts from partial packets abandoned for more than three
+    // sweeps. Contexts of one source are neighbours, so the sweep frees them
+    // in consecutive visits while the chain before is still being returned.
     cfg = config_now();
     cfg.sweep_interval = 4;
     configure(cfg);
@@ -782,35 +824,46 @@ module kayagum_sar_tb;
     u_peer.cells.push_back(packet.make_cell(1, 8'd8, GHOST_ID));
     micro(1.0);
     u_peer.cells.push_back(packet.make_cell(2, 8'd9, GHOST_ID));
-    packet = new_packet(GHOST_ID, DUT_ID, 2'd1);
-    fill_random(packet, 150);
-    u_peer.cells.push_back(packet.make_cell(0, 8'd3, GHOST_ID));
+    for (int c = 0; c < 3; c++) begin
+      stale_packets[c] = new_packet(GHOST_ID, DUT_ID, 2'(c));
+      fill_random(stale_packets[c], 150);
+      u_peer.cells.push_back(stale_packets[c].make_cell(0, 8'(3 + c), GHOST_ID));
+      u_peer.cells.push_back(stale_packets[c].make_cell(1, 8'(4 + c), GHOST_ID));
+    end
     micro(3.0 * 128 * 4 * ring_period / 1000.0 + 4.0);
-    u_peer.cells.push_back(packet.make_cell(1, 8'd4, GHOST_ID));
+    for (int c = 0; c < 3; c++)
+      u_peer.cells.push_back(stale_packets[c].make_cell(2, 8'(5 + c), GHOST_ID));
     micro(3.0);
     read_counter(CNT_STALE, value);
-    if (value == 0)
-      tb_error("buffers: the abandoned context was not freed");
+    if (value < 3)
+      tb_error($sformatf("buffers: %0d abandoned contexts freed, 3 expected", value));
     cfg.sweep_interval = 256;
     configure(cfg);
 
-    // One-cell queues, back to back, to several destinations
-    source_dests.delete();
-    source_dests.push_back(PEER_ID);
-    source_dests.push_back(DUT_ID);
-    source_dests.push_back(ABSENT_ID);
-    source_dests.push_back(ABSENT_OTHER_ID);
+    // One-beat packets back to back, to every destination and class in turn
+    source_sweep = 1;
     source_single_cell = 1;
     source_min_length = 1;
-    source_max_length = 56;
-    source_always_valid = 0;
+    source_max_length = 8;
+    source_always_valid = 1;
     source_run = 1;
     peer_min_length = 25;
     peer_max_length = 200;
     peer_send = 1;
     peer_send_percent = 60;
     sink_ready_percent = 60;
-    micro(30.0);
+    micro(15.0);
+
+    // One-cell queues to several destinations
+    source_sweep = 0;
+    source_dests.delete();
+    source_dests.push_back(PEER_ID);
+    source_dests.push_back(DUT_ID);
+    source_dests.push_back(ABSENT_ID);
+    source_dests.push_back(ABSENT_OTHER_ID);
+    source_max_length = 56;
+    source_always_valid = 0;
+    micro(15.0);
     drain("buffers");
     check_counters("buffers");
   endtask
@@ -869,6 +922,28 @@ module kayagum_sar_tb;
     check_counters("peak");
   endtask
 
+  // scan_mode with scan_clk held low stops all four clock trees, so the
+  // transmit pins must hold while ring_clk runs on. It is entered just after
+  // a word 0, whose tx_start would fall on the next edge, and left while
+  // ring_clk and hclk are low, so that their trees see no extra edge.
+  task automatic check_scan_stop();
+    u_monitor.paused = 1;
+    do
+      @(negedge ring_clk);
+    while (tx_start !== 1'b1);
+    scan_mode = 1;
+    ring_cycles(6);
+    if (tx_start !== 1'b1 || tx_data !== empty_word0(0))
+      tb_error($sformatf("scan_mode with scan_clk low: transmit pins moved to tx_start %b, word %h",
+                         tx_start, tx_data));
+    do
+      @(negedge ring_clk);
+    while (hclk !== 1'b0);
+    scan_mode = 0;
+    ring_cycles(8);
+    u_monitor.paused = 0;
+  endtask
+
   // Framing by the master with no input, then with the loop closed at word
   // offsets of 1 to 3
   task automatic run_framing();
@@ -876,6 +951,7 @@ module kayagum_sar_tb;
     realtime enabled;
     realtime gap;
     u_peer.idle = 1;
+    check_scan_stop();
     configure(node_config(1, 8));
     enabled = $realtime;
     expect_reg(REG_STATUS, 32'h1, 32'h0, "STATUS.LOCKED with rx idle");
@@ -1062,6 +1138,12 @@ module kayagum_sar_tb;
     config_t cfg;
     start_reset_traffic();
 
+    // Registers away from their reset values, then hrst_n
+    cfg = config_now();
+    cfg.token_timeout = 6;
+    cfg.sweep_interval = 300;
+    configure(cfg);
+
     // Configuration back to reset values, so the node stops taking part
     config_push(reset_config(), $realtime + CONFIG_LEAD_CYCLES * ring_period);
     ring_cycles(CONFIG_LEAD_CYCLES + 1);
@@ -1090,6 +1172,8 @@ module kayagum_sar_tb;
     expect_reg(REG_QUOTA, 32'hFF, 32'd5, "QUOTA written at the third edge after hrst_n");
     expect_reg(REG_NODE_ID, 32'h1F, 32'h0, "NODE_ID after hrst_n");
     expect_reg(REG_CTRL, 32'h3, 32'h0, "CTRL after hrst_n");
+    expect_reg(REG_TOKEN_TIMEOUT, 32'hF, 32'h4, "TOKEN_TIMEOUT after hrst_n");
+    expect_reg(REG_SWEEP_INTERVAL, 32'hFFFF, 32'd256, "SWEEP_INTERVAL after hrst_n");
     cfg = config_now();
     cfg.quota = 5;
     config_push(cfg, $realtime);

@@ -375,16 +375,13 @@ package kayagum_tb_pkg;
   // Segmentation scoreboard of packets taken on s_axis, per destination, in order
   tb_packet seg_pending[32][$];
   logic [7:0] seg_seq_next[32][4];
-  bit seg_seq_loose[32][4];
   int seg_cells_checked = 0;
 
   function automatic void seg_reset();
     for (int d = 0; d < 32; d++) begin
       seg_pending[d].delete();
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 4; c++)
         seg_seq_next[d][c] = 0;
-        seg_seq_loose[d][c] = 0;
-      end
     end
   endfunction
 
@@ -426,7 +423,7 @@ package kayagum_tb_pkg;
       if (ok && (packet.data.size() > CELL_BYTES * k)) begin
         expected = packet.make_cell(k, seq_of(slot), source_of(slot));
         ok = cell_key(expected) == cell_key(slot);
-        if (!(seg_seq_loose[dest][cls] && k == 0) && seq_of(slot) != seg_seq_next[dest][cls])
+        if (seq_of(slot) != seg_seq_next[dest][cls])
           ok = 0;
       end else begin
         ok = 0;
@@ -437,7 +434,6 @@ package kayagum_tb_pkg;
         if (!monitor_either && has_monitor(slot) != monitor_expected)
           tb_error($sformatf("inserted cell of %s has monitor %0b", packet.describe(), has_monitor(slot)));
         seg_seq_next[dest][cls] = seq_of(slot) + 8'd1;
-        seg_seq_loose[dest][cls] = 0;
         packet.cells_sent++;
         seg_cells_checked++;
         if (packet.complete && packet.cells_sent == packet.cell_count())
@@ -446,9 +442,9 @@ package kayagum_tb_pkg;
       end
       if (!packet.may_drop)
         break;
-      // A packet cut by a reset leaves a gap in its destination's sequence
+      // A packet cut by port_rst_n hands the number of its lost cell to the
+      // next cell of its destination and class, so the sequence has no gap
       void'(seg_pending[dest].pop_front());
-      seg_seq_loose[dest][cls] = 1;
     end
     if (seg_pending[dest].size() == 0) begin
       tb_error($sformatf("inserted cell to %0d class %0d seq %0d matches no packet taken on s_axis",
@@ -665,6 +661,7 @@ package kayagum_tb_pkg;
   int source_min_length = 25;
   int source_max_length = 200;
   logic [4:0] source_dests[$];      // destinations drawn for s_axis packets
+  bit source_sweep = 0;             // every destination and class in turn instead
   int source_single_cell = 0;       // lengths of at most 56 bytes
   int sink_ready_percent = 100;
   bit sink_hold_low = 0;

@@ -29,6 +29,7 @@ module tb_axis_source (
   bit was_in_reset = 0;
   bit held_beat = 0;
   bit discard_rest = 0;
+  int sweep_index = 0;
 
   // Beats taken and packets cut by a reset, for the test sequences
   int measure_beats = 0;
@@ -54,6 +55,11 @@ module tb_axis_source (
       length = $urandom_range(CELL_BYTES, 1);
     offered_dest = source_dests.size() ? source_dests[$urandom_range(source_dests.size() - 1)] : PEER_ID;
     offered_class = 2'($urandom_range(3));
+    if (source_sweep) begin
+      offered_dest = 5'(sweep_index);
+      offered_class = 2'(sweep_index >> 5);
+      sweep_index = (sweep_index + 1) % 128;
+    end
     offered_data.delete();
     for (int i = 0; i < length; i++)
       offered_data.push_back(byte'($urandom));

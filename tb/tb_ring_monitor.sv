@@ -59,6 +59,7 @@ module tb_ring_monitor (
   int tx_since_start = 0;
   bit tx_framed = 0;
   int ring_reset_edges = 0;
+  bit paused = 0;
 
   // Latency of passing slots, pins to pins, in ns
   realtime latency_samples[$];
@@ -389,6 +390,10 @@ module tb_ring_monitor (
       tx_framed = 0;
       tx_word = 4;
       credit = 0;
+    end else if (paused) begin
+      // Clock trees stopped in scan mode, so the framing starts afresh
+      tx_framed = 0;
+      tx_word = 4;
     end else begin
       if (bus_checks && $isunknown({tx_start, tx_data}))
         tb_error($sformatf("transmit pins unknown: tx_start %b, word %h", tx_start, tx_data));

@@ -2,6 +2,7 @@
 `timescale 1ns/1ps
 module tb_ring_peer (
   input  logic         ring_clk,
+  input  logic         ring_rst_n,
   input  logic [127:0] tx_data,
   input  logic         tx_start,
   input  logic         rx_clk,
@@ -14,6 +15,7 @@ module tb_ring_peer (
   logic [511:0] fifo[$];
   logic [511:0] capture = '0;
   int capture_word = 4;
+  bit ring_up = 0;
 
   // Emit side
   int target_depth = 4;
@@ -46,11 +48,17 @@ module tb_ring_peer (
       sequence_next[d][c] = '0;
   end
 
-  // Capture on ring_clk
+  // Capture on ring_clk, from the first release of ring_rst_n on. Before the
+  // reset has acted the transmit pins show the node's start state, which can
+  // look like a slot with a token or a bad header CRC, and the peer would
+  // send it round the ring.
+  always @(posedge ring_rst_n)
+    ring_up = 1;
+
   always @(posedge ring_clk) begin
-    if (tx_start)
+    if (ring_up && tx_start)
       capture_word = 0;
-    if (capture_word < 4) begin
+    if (ring_up && capture_word < 4) begin
       capture[128 * capture_word +: 128] = tx_data;
       capture_word++;
       if (capture_word == 4)
