@@ -35,6 +35,9 @@ SRAM_VIEWS := $(foreach macro,$(SRAM_MACROS),$(FLOW_BUILD)/lib/$(macro)_TT_1p8V_
 CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 CELL_LEF_COPY := $(FLOW_BUILD)/lef/sky130_fd_sc_hd.lef
 
+# Every stage depends on the shared flow scripts and settings as well as
+# its own script, since a database can come out the same after a change
+# that matters only to later stages.
 # A stage runs its script, keeps its log and run time, and fails on an SDC
 # line that matches nothing, which the timer reports only as a warning.
 define run_stage
@@ -76,23 +79,23 @@ $(eval $(call signature_of,floorplan,$(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl 
 $(FLOW_BUILD)/floorplan.odb: $(call signature,floorplan)
 	$(call run_stage,floorplan)
 
-$(eval $(call signature_of,pdn,$(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/pdn.tcl))
+$(eval $(call signature_of,pdn,$(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_SCRIPTS)))
 $(FLOW_BUILD)/pdn.odb: $(call signature,pdn)
 	$(call run_stage,pdn)
 
-$(eval $(call signature_of,scan,$(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/scan.tcl))
+$(eval $(call signature_of,scan,$(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_SCRIPTS)))
 $(FLOW_BUILD)/scan.odb: $(call signature,scan)
 	$(call run_stage,scan)
 
-$(eval $(call signature_of,place,$(FLOW_BUILD)/scan.odb $(FLOW_DIR)/place.tcl $(FUNC_SDC_FILES)))
+$(eval $(call signature_of,place,$(FLOW_BUILD)/scan.odb $(FLOW_DIR)/place.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
 $(FLOW_BUILD)/global.odb: $(call signature,place)
 	$(call run_stage,place)
 
-$(eval $(call signature_of,chains,$(FLOW_BUILD)/global.odb $(FLOW_DIR)/chains.tcl $(FUNC_SDC_FILES)))
+$(eval $(call signature_of,chains,$(FLOW_BUILD)/global.odb $(FLOW_DIR)/chains.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
 $(FLOW_BUILD)/chains.odb: $(call signature,chains)
 	$(call run_stage,chains)
 
-$(eval $(call signature_of,legalize,$(FLOW_BUILD)/chains.odb $(FLOW_DIR)/legalize.tcl $(FUNC_SDC_FILES)))
+$(eval $(call signature_of,legalize,$(FLOW_BUILD)/chains.odb $(FLOW_DIR)/legalize.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
 $(FLOW_BUILD)/placed.def: $(call signature,legalize)
 	$(call run_stage,legalize)
 	@for stage in $(FLOW_STAGES); do \
@@ -105,23 +108,23 @@ route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/final.gds
 
-$(eval $(call signature_of,clock,$(FLOW_BUILD)/placed.def $(FLOW_DIR)/clock.tcl))
+$(eval $(call signature_of,clock,$(FLOW_BUILD)/placed.def $(FLOW_DIR)/clock.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
 $(FLOW_BUILD)/clock.odb: $(call signature,clock)
 	$(call run_stage,clock)
 
-$(eval $(call signature_of,repair,$(FLOW_BUILD)/clock.odb $(FLOW_DIR)/repair.tcl))
+$(eval $(call signature_of,repair,$(FLOW_BUILD)/clock.odb $(FLOW_DIR)/repair.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
 $(FLOW_BUILD)/repair.odb: $(call signature,repair)
 	$(call run_stage,repair)
 
-$(eval $(call signature_of,groute,$(FLOW_BUILD)/repair.odb $(FLOW_DIR)/groute.tcl))
+$(eval $(call signature_of,groute,$(FLOW_BUILD)/repair.odb $(FLOW_DIR)/groute.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
 $(FLOW_BUILD)/groute.odb: $(call signature,groute)
 	$(call run_stage,groute)
 
-$(eval $(call signature_of,route,$(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl))
+$(eval $(call signature_of,route,$(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
 $(FLOW_BUILD)/route.odb: $(call signature,route)
 	$(call run_stage,route)
 
-$(eval $(call signature_of,final,$(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl))
+$(eval $(call signature_of,final,$(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
 $(FLOW_BUILD)/final.def: $(call signature,final)
 	$(call run_stage,final)
 	@for stage in $(ROUTE_STAGES); do \

@@ -3,10 +3,14 @@ include = "signoff/kayagum_sar.limits.toml"
 design = "design.json"
 related_clocks = [["ring_clk", "hclk"]]
 
+# The layout's folder; another run's with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/kayagum_sar.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
@@ -17,13 +21,17 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# SRAMs, with the kit's behavioural models
+# SRAMs, with the kit's behavioural models. The LEFs are the flow's run-time
+# copies, which give each input pin the gate area that the kit's omit, so
+# that the antenna check counts the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]

@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 puts "On global routes"
 report_corner_slack
 global_route -start_incremental
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+repair_design_test_free -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ns
 set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
@@ -29,7 +29,7 @@ repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
 # nets that the last repair had passed
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+repair_design_test_free -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt
 check_placement -verbose

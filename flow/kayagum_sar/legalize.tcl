@@ -9,8 +9,9 @@ free_scan_enable
 
 # Repair and legalization. Sign-off wants a buffer at every port.
 buffer_ports
+hold_port_buffers
 estimate_parasitics -placement
-repair_design
+repair_design_test_free
 detailed_placement
 check_placement -verbose
 global_connect

@@ -107,10 +107,20 @@ foreach name [list $power_net $ground_net] {
   }
 }
 
-proc extend_strap {wire layer box macro_boxes} {
+# An extension that would cross a macro, or come within the spacing rule
+# of the other net's ring on the same layer, is left out
+proc extend_strap {wire layer box blocked} {
   set shape [lmap value $box {dbu $value}]
-  foreach macro $macro_boxes {
-    if {[boxes_overlap $shape $macro]} {
+  lassign $shape sx0 sy0 sx1 sy1
+  set space [dbu $::ring_spacing_um]
+  set near [list [expr {$sx0 - $space}] [expr {$sy0 - $space}] [expr {$sx1 + $space}] [expr {$sy1 + $space}]]
+  foreach other [dict get $blocked macros] {
+    if {[boxes_overlap $shape $other]} {
+      return
+    }
+  }
+  foreach other [dict get $blocked [$layer getName]] {
+    if {[boxes_overlap $near $other]} {
       return
     }
   }
@@ -137,17 +147,12 @@ foreach inst [$block getInsts] {
 set offsets [list $power_net [expr {$ring_offset_um + $half}] \
   $ground_net [expr {$ring_offset_um + $ring_width_um + $ring_spacing_um + $half}]]
 
+set ring_wires [dict create]
+set ring_boxes [dict create]
 foreach {name offset} $offsets {
   set net [$block findNet $name]
-  set straps {}
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"} {
-        lappend straps $box
-      }
-    }
-  }
   set wire [odb::dbSWire_create $net ROUTED]
+  dict set ring_wires $name $wire
   set west [expr {$x0 - $offset}]
   set south [expr {$y0 - $offset}]
   set east [expr {$x1 + $offset}]
@@ -167,10 +172,39 @@ foreach {name offset} $offsets {
         [expr {$ax + $half}] [expr {max($ay, $by) + $half}]]
       set layer $met4
     }
-    odb::dbSBox_create $wire $layer {*}[lmap value $box {dbu $value}] RING
+    set shape [lmap value $box {dbu $value}]
+    odb::dbSBox_create $wire $layer {*}$shape RING
+    dict lappend ring_boxes $name [list [$layer getName] $shape]
   }
+}
 
-  # Strap ends carried to the ring, unless a macro stands in the way
+# Strap ends carried to their own net's ring, unless a macro or the other
+# net's ring stands in the way
+foreach {name offset} $offsets {
+  set net [$block findNet $name]
+  set wire [dict get $ring_wires $name]
+  set blocked [dict create macros $macro_boxes met4 {} met5 {}]
+  dict for {other boxes} $ring_boxes {
+    if {$other ne $name} {
+      foreach entry $boxes {
+        dict lappend blocked {*}$entry
+      }
+    }
+  }
+  set west [expr {$x0 - $offset}]
+  set south [expr {$y0 - $offset}]
+  set east [expr {$x1 + $offset}]
+  set north [expr {$y1 + $offset}]
+  set inner_x [expr {$notch_x + $offset}]
+  set inner_y [expr {$notch_y - $offset}]
+  set straps {}
+  foreach strap_wire [$net getSWires] {
+    foreach box [$strap_wire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"} {
+        lappend straps $box
+      }
+    }
+  }
   foreach box $straps {
     set bx0 [microns [$box xMin]]
     set by0 [microns [$box yMin]]
@@ -180,18 +214,18 @@ foreach {name offset} $offsets {
     if {$layer eq "met4"} {
       set floor [expr {$bx0 > $notch_x ? $inner_y : $south}]
       if {$by0 > $floor && $by0 - $floor < $reach} {
-        extend_strap $wire $met4 [list $bx0 [expr {$floor - $half}] $bx1 $by0] $macro_boxes
+        extend_strap $wire $met4 [list $bx0 [expr {$floor - $half}] $bx1 $by0] $blocked
       }
       if {$by1 < $north && $north - $by1 < $reach} {
-        extend_strap $wire $met4 [list $bx0 $by1 $bx1 [expr {$north + $half}]] $macro_boxes
+        extend_strap $wire $met4 [list $bx0 $by1 $bx1 [expr {$north + $half}]] $blocked
       }
     } elseif {$layer eq "met5"} {
       set wall [expr {$by0 < $notch_y ? $inner_x : $east}]
       if {$bx0 > $west && $bx0 - $west < $reach} {
-        extend_strap $wire $met5 [list [expr {$west - $half}] $by0 $bx0 $by1] $macro_boxes
+        extend_strap $wire $met5 [list [expr {$west - $half}] $by0 $bx0 $by1] $blocked
       }
       if {$bx1 < $wall && $wall - $bx1 < $reach} {
-        extend_strap $wire $met5 [list $bx1 $by0 [expr {$wall + $half}] $by1] $macro_boxes
+        extend_strap $wire $met5 [list $bx1 $by0 [expr {$wall + $half}] $by1] $blocked
       }
     }
   }

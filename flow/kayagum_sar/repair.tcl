@@ -9,7 +9,7 @@ estimate_parasitics -placement
 puts "Before repair"
 report_corner_slack
 
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+repair_design_test_free -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ns
 
 set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]

@@ -4,9 +4,9 @@
 # Floorplan
 set util_target 0.45
 set util_band 0.05
-# Standard-cell area of the plan, without taps. Set it to the measured area
-# that the floorplan log prints, once the RTL is frozen.
-set cell_area_um2 500000
+# Standard-cell area without taps, as measured on the legalized placement
+# at RTL freeze (scan flops, port buffers and the scan_en tree included)
+set cell_area_um2 633800
 set die_aspect 0.8606
 set outline_step_um 20
 set core_margin_um 30
@@ -97,8 +97,9 @@ set hold_margin_ns 0.15
 set hold_buffer_percent 10
 set hold_prefix hold_buffer_
 # Slew and load margins, in percent of the limits, for what extraction
-# with the kit's max rules adds at ss
-set slew_margin_pct 20
+# with the kit's max rules and detailed routing add at ss. At 20 the
+# routed layout still had nets up to 4% over.
+set slew_margin_pct 35
 set cap_margin_pct 20
 
 # Routing

@@ -229,31 +229,3 @@ proc distribute_scan_clock {port domains buffer spacing} {
   puts "scan_clk: [llength $repeaters] repeaters removed, $index clock buffers on lines to [llength $muxes] muxes"
 }
 
-# The leaves at the SRAM clock pins in the array channels drive up to 360 um
-# of wire, and their edges came out at 149 ps at tt, a picosecond under the
-# sign-off limit. Each such driver is set to the largest size of its kind.
-proc size_macro_clock_drivers {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![regexp {^clk\d+$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach driver [[$iterm getNet] getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        set cell [$driver getInst]
-        set name [[$cell getMaster] getName]
-        if {[regexp {^(sky130_fd_sc_hd__clk(buf|inv))_(\d+)$} $name -> family kind size] && $size != 16} {
-          $cell swapMaster [[ord::get_db] findMaster ${family}_16]
-          incr count
-        }
-      }
-    }
-  }
-  puts "SRAM clock drivers at their largest size: $count"
-}
