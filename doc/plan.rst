@@ -108,10 +108,16 @@ The ten macros take 2.66 mm2 (eight of 683.1 x 416.54 um and two of
 core is 7.0 mm2, so the first bounding box was 3,300 x 2,840 um with a
 notch of 1,650 x 1,420 um. The flow derives the outline from the target
 utilization, the cell area, a 30 um margin for the supply ring and a 20
-um step. With the trial netlist (0.63 mm2 of cells with taps after the
-scan swap and the scan_en tree) that gives 3,440 x 2,960 um with a notch
-of 1,720 x 1,480 um, and 45.3% of the 7.24 mm2 L-shaped core. The
-outline is set again from the measured cell area at RTL freeze.
+um step.
+
+The outline was frozen with the RTL (see RTL freeze below). Synthesis
+gives 413,363 um2 of standard cells. The scan swap, the port buffers, the
+scan_en tree and design repair bring this to 633,800 um2 on the legalized
+placement, and the 58,209 taps add 72,831 um2. With the macros that
+gives a bounding box of 3,500 x 3,020 um with a notch of 1,750 x 1,510
+um, a 7.53 mm2 L-shaped core, and 44.8% utilization of the L after
+legalization. The clock trees and the repairs raise it to 45.5% at the
+end of the flow.
 
 A 2 x 2 array with 60 um channels between its macros and to the core
 edges takes 60 + 683.1 + 60 + 683.1 + 60 = 1,546 um by 60 + 416.5 + 60 +
@@ -177,3 +183,27 @@ chains are stitched after the first global placement, each inside one
 clock domain, split by flop count and ordered by location. No chain ends
 on a synchronizer's first stage. The clock gates' test enable is
 scan_en.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 91e974d, whose last RTL change only guarded
+three assertions against the reset. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, and the
+record of the run that shows it.
+
+==============================  ==============================================
+Measured at freeze              Value
+==============================  ==============================================
+Standard cells, synthesis       31,801 cells, 413,363 um2
+Standard cells, legalized       633,800 um2, and 72,831 um2 of taps
+Macros                          2,657,733 um2 (ten)
+Outline                         3,500 x 3,020 um, notch 1,750 x 1,510 um
+L-shaped core                   7.53 mm2
+Utilization of the L            44.8% legalized, 45.5% at the end of the flow
+==============================  ==============================================
+
+The figures come from the flow runs of record freeze-outline in runs/.
+The floorplan takes the legalized cell area from the setting
+cell_area_um2, so a later netlist that moves the legalized utilization
+out of the 40% to 50% band fails the floorplan check in CI.

@@ -156,9 +156,15 @@ test-check-floorplan:
 	done
 	@echo "check_floorplan: bad case failed as expected"
 
-layout-picture: $(FLOW_BUILD)/placed.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(FLOW_BUILD)/placed.png \
+# Pictures of the placed and the routed layout, and the smaller copies in
+# doc/images that the README shows (ImageMagick)
+layout-picture: $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/placed.def LAYOUT_PNG=$(FLOW_BUILD)/placed.png \
 	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_PNG=$(FLOW_BUILD)/routed.png \
+	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(FLOW_BUILD)/logs/picture_routed.log 2>&1
+	for picture in placed routed; do \
+	  magick $(FLOW_BUILD)/$$picture.png -resize 800x -colors 128 doc/images/$$picture.png || exit 1; done
 
 # Clock tree and hold-buffer targets on the final layout
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

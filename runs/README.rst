@@ -21,6 +21,10 @@ hold-margin (1)    final, GDS                     +1.105    0.00      +0.014    
 hold-margin (2)    final, GDS                     +0.978    0.00      +0.073     0         0      739,011 um2 with taps (46.9%)
 clock-insertion    final, GDS                     +0.918    0.00      +0.072     0         0      736,872 um2 with taps (46.9%)
 signoff-snapshot   sign-off, all checks           +1.162    0.00      +0.121     0         1      664,041 um2 (sign-off figure)
+freeze-outline 1   sign-off, three checks         +1.044    0.00      +0.127     0         n/a    45.5% of the L (3,440 x 2,960)
+freeze-outline 2   sign-off, all checks           +1.246    0.00      +0.127     0         4      45.5% of the L (3,500 x 3,020)
+freeze-outline 3   sign-off, four checks          n/a       n/a       n/a        0         n/a    45.5% of the L (3,500 x 3,020)
+signoff-freeze     SIGNOFF PASS, own scripts      +1.212    0.00      +0.127     0         0      690,437 um2, 45.5% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
