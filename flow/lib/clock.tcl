@@ -226,6 +226,24 @@ proc distribute_scan_clock {port domains buffer spacing} {
     }
     set_dont_touch [get_cells [$mux getName]]
   }
-  puts "scan_clk: [llength $repeaters] repeaters removed, $index clock buffers on lines to [llength $muxes] muxes"
+
+  # The port drives the first domain's mux alone. With all four loads on
+  # it, the port's own edge cost ring_clk 0.13 ns of insertion in shift
+  # mode, against 0.04 ns on its functional pin, and took it over 3.5 ns.
+  # The other lines share one buffer at the pin.
+  set first [lindex $muxes 0]
+  set others {}
+  set held {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $first} {
+      lappend others [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend held [get_cells [[$iterm getInst] getName]]
+    }
+  }
+  unset_dont_touch $held
+  set fanout [insert_buffer -buffer_cell $buffer -load_pins $others -location [list $x0 $y0] \
+    -buffer_name scan_clk_fanout -net_name scan_clk_fanout]
+  set_dont_touch [concat $held $fanout]
+  puts "scan_clk: [llength $repeaters] repeaters removed, $index clock buffers on lines to [llength $muxes] muxes, [llength $others] loads behind the fanout buffer"
 }
 
