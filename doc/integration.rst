@@ -105,3 +105,22 @@ box, because LEF has no other outline. A chip-level placer therefore
 sees the notch as taken, so the SerDes is placed there by hand. The
 notch pins stand 0.5 um inside the die, and the obstructions stop at
 their outer ends.
+
+Known limitations
+-----------------
+
+These were found by reading the RTL, and no bench run shows them.
+
+- port_rst_n that falls within about two cycles after a packet's first
+  beat was taken on m_axis can reach the ring side before the start count
+  does. The packet then counts as not started and is sent again whole
+  after the reset. The MAC, which was reset with the port, receives it
+  once more.
+- CNT_OUT_DROP counts a reset that catches a packet open on m_axis, and
+  holds the open flag for four ring_clk cycles so that a port-side reset
+  that comes first is still seen. A packet that closed in those four
+  cycles is therefore counted as dropped too, so the counter can read one
+  more than the packets that were cut.
+- The AHB slave ignores transfers in the first two hclk cycles after hrst_n
+  rises (section Resets above), which an AHB master that starts at once
+  does not expect.

@@ -8,5 +8,8 @@ lint_off -rule UNUSEDPARAM -file "*rtl/kayagum_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/kayagum_pkg.sv" -match "*'word'*"
 // seg_writer samples the synchronized ingress reset on purpose, to drop the cell in progress
 lint_off -rule SYNCASYNCNET -file "*rtl/kayagum_sar.sv" -match "*rst_ring_port_n*"
+// Assertions hold only out of reset, and lint takes that guard for a synchronous use
+lint_off -rule SYNCASYNCNET -file "*rtl/kayagum_sar.sv" -match "*'kayagum_sar.rst_ring_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/kayagum_sar.sv" -match "*'kayagum_sar.rst_ring_rx_n'*"
 // Kit cell and macro stand-ins for lint only
 lint_off -file "*build/lint/*"
