@@ -92,4 +92,5 @@ signoff: gds views
 
 # What CI runs, step by step (.ci/run calls each prerequisite in turn)
 .PHONY: ci
-ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad
+ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad \
+  test-clock-targets test-hold-buffers
