@@ -16,6 +16,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter_um \
   -max_slew $clock_max_slew_ns -max_skew $clock_max_skew_ns -apply_ndr $clock_ndr
 remove_port_buffers $scan_domains
+buffer_clock_mux_outputs $scan_domains $clock_root_buffer
 
 # hclk has a shallow tree, and its flops read ring_clk registers directly
 match_clock_latency hclk ring_clk $clock_delay_buffer $clock_latency_tolerance_ns

@@ -147,18 +147,20 @@ foreach inst [$block getInsts] {
 set offsets [list $power_net [expr {$ring_offset_um + $half}] \
   $ground_net [expr {$ring_offset_um + $ring_width_um + $ring_spacing_um + $half}]]
 
+# Edges of a ring at an offset outside the L-shaped core
+proc ring_edges {offset} {
+  lassign [core_edges] x0 y0 x1 y1 notch_x notch_y
+  return [list [expr {$x0 - $offset}] [expr {$y0 - $offset}] [expr {$x1 + $offset}] \
+    [expr {$y1 + $offset}] [expr {$notch_x + $offset}] [expr {$notch_y - $offset}]]
+}
+
 set ring_wires [dict create]
 set ring_boxes [dict create]
 foreach {name offset} $offsets {
   set net [$block findNet $name]
   set wire [odb::dbSWire_create $net ROUTED]
   dict set ring_wires $name $wire
-  set west [expr {$x0 - $offset}]
-  set south [expr {$y0 - $offset}]
-  set east [expr {$x1 + $offset}]
-  set north [expr {$y1 + $offset}]
-  set inner_x [expr {$notch_x + $offset}]
-  set inner_y [expr {$notch_y - $offset}]
+  lassign [ring_edges $offset] west south east north inner_x inner_y
   set corners [list $west $south $inner_x $south $inner_x $inner_y \
     $east $inner_y $east $north $west $north $west $south]
 
@@ -191,12 +193,7 @@ foreach {name offset} $offsets {
       }
     }
   }
-  set west [expr {$x0 - $offset}]
-  set south [expr {$y0 - $offset}]
-  set east [expr {$x1 + $offset}]
-  set north [expr {$y1 + $offset}]
-  set inner_x [expr {$notch_x + $offset}]
-  set inner_y [expr {$notch_y - $offset}]
+  lassign [ring_edges $offset] west south east north inner_x inner_y
   set straps {}
   foreach strap_wire [$net getSWires] {
     foreach box [$strap_wire getWires] {

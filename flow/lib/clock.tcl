@@ -247,3 +247,26 @@ proc distribute_scan_clock {port domains buffer spacing} {
   puts "scan_clk: [llength $repeaters] repeaters removed, $index clock buffers on lines to [llength $muxes] muxes, [llength $others] loads behind the fanout buffer"
 }
 
+
+# The tree builder may hang a mux's trunk branches straight on its output,
+# and a mux2_8 driving 0.17 pF of trunk gave 0.53 ns edges at ss. Such a
+# mux gets a clock buffer beside it, which drives the branches.
+proc buffer_clock_mux_outputs {domains buffer} {
+  foreach domain $domains {
+    set mux [clock_mux_of $domain]
+    set loads {}
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set location [lmap value [inst_center $mux] {microns $value}]
+    set root [insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
+      -buffer_name ${domain}_root_buffer -net_name ${domain}_root]
+    set_dont_touch $root
+    puts "$domain: root buffer for [llength $loads] branches"
+  }
+}
