@@ -24,7 +24,9 @@ signoff-snapshot   sign-off, all checks           +1.162    0.00      +0.121    
 freeze-outline 1   sign-off, three checks         +1.044    0.00      +0.127     0         n/a    45.5% of the L (3,440 x 2,960)
 freeze-outline 2   sign-off, all checks           +1.246    0.00      +0.127     0         4      45.5% of the L (3,500 x 3,020)
 freeze-outline 3   sign-off, four checks          n/a       n/a       n/a        0         n/a    45.5% of the L (3,500 x 3,020)
-signoff-freeze     SIGNOFF PASS, own scripts      +1.212    0.00      +0.127     0         0      690,437 um2, 45.5% of the L
+signoff-freeze 1   SIGNOFF PASS, own miss         +1.212    0.00      +0.127     0         0      690,437 um2, 45.5% of the L
+clock-root         sign-off FAIL, electrical      +0.959    0.00      +0.127     0         0      692,067 um2, 45.5% of the L
+signoff-freeze 2   SIGNOFF PASS, own scripts      +1.167    0.00      +0.131     0         0      692,050 um2, 45.5% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
