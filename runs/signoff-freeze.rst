@@ -70,6 +70,25 @@ Our own scripts on the same layout:
 The floorplan check passed every item (outline, utilization, quarter,
 pins, orientation, channels, chains, layers).
 
+Clean checkout
+--------------
+
+``make signoff`` (without RECORD) in a fresh clone of commit 326f418,
+with an empty build folder and an empty HOME, rebuilt everything and gave
+the same result, and every own script passed with the same figures:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1624 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kayagum_sar: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS clock targets: insertion 3.469 ns (limit 3.5), skew 0.240 ns (limit 0.6), ring_clk to hclk gap 0.094 ns (limit 0.3), 2 modes x 3 corners
+
+The record check found the run's figures within 2% of runs/signoff.csv.
+The lock check had nothing to compare in that clone, which stood where
+the specification's locked limits are not found; in the working checkout
+it passed.
+
 First run
 ---------
 
