@@ -107,3 +107,9 @@ min = 64
 [[goal]]
 figure = "bench_transit_cycles"
 max = 5
+
+# Outline fixed at RTL freeze from 45% starting utilization of the L:
+# 3,500 x 3,020 um bounding box with a 1,750 x 1,510 um notch.
+[[goal]]
+figure = "die_area_um2"
+max = 10570000
