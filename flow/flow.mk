@@ -4,7 +4,7 @@ BUILD ?= build
 FLOW_DIR := flow/kayagum_sar
 FLOW_BUILD := $(BUILD)/flow
 FLOW_STAGES := floorplan pdn scan place chains legalize
-ROUTE_STAGES := clock repair groute route final
+ROUTE_STAGES := clock repair groute route eco final
 
 # Commands of the place-and-route tool's own, sourced at fixed points of
 # the stages (run_hook in flow/lib/stage.tcl)
@@ -15,6 +15,7 @@ FLOW_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl $(wildcard flow/l
 SYNTH_NETLIST ?= build/synth/kayagum_sar.v
 FUNC_SDC ?= constraints/func.sdc
 FUNC_SDC_FILES := $(FUNC_SDC) $(wildcard constraints/environment.sdc constraints/*.tcl)
+SHIFT_SDC ?= constraints/shift.sdc
 PDK_ROOT ?= /opt/pdk
 
 # The place-and-route tool on a Tcl script, with a pinned thread count.
@@ -53,7 +54,7 @@ define run_stage
 	echo $$(( $$(date +%s) - start )) > $(FLOW_BUILD)/logs/$(1).seconds
 endef
 
-.PHONY: floorplan pdn place clock repair route final gds check-floorplan test-check-floorplan layout-picture
+.PHONY: floorplan pdn place clock repair route eco final gds check-floorplan test-check-floorplan layout-picture
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
@@ -101,10 +102,11 @@ $(FLOW_BUILD)/placed.def: $(call signature,legalize)
 	@for stage in $(FLOW_STAGES); do \
 	  printf "%-10s %5s s\n" $$stage $$(cat $(FLOW_BUILD)/logs/$$stage.seconds); done
 
-# Clock trees, repair, routing and the final views, outside CI
+# Clock trees, repair, routing, the ECO and the final views, outside CI
 clock: $(FLOW_BUILD)/clock.odb
 repair: $(FLOW_BUILD)/repair.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/final.gds
 
@@ -124,7 +126,13 @@ $(eval $(call signature_of,route,$(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl 
 $(FLOW_BUILD)/route.odb: $(call signature,route)
 	$(call run_stage,route)
 
-$(eval $(call signature_of,final,$(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
+# The ECO stage times both modes
+$(eval $(call signature_of,eco,$(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES) $(SHIFT_SDC)))
+$(FLOW_BUILD)/eco.odb: export SHIFT_SDC := $(abspath $(SHIFT_SDC))
+$(FLOW_BUILD)/eco.odb: $(call signature,eco)
+	$(call run_stage,eco)
+
+$(eval $(call signature_of,final,$(FLOW_BUILD)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_SCRIPTS) $(FUNC_SDC_FILES)))
 $(FLOW_BUILD)/final.def: $(call signature,final)
 	$(call run_stage,final)
 	@for stage in $(ROUTE_STAGES); do \

@@ -1,6 +1,6 @@
 # Kayagum-SAR fill and final views
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route all
+load_stage eco all
 set ::clock_tree_built 1
 read_constraints
 
