@@ -118,10 +118,11 @@ set misses [report_misses "Before the ECO, extracted"]
 set start_count [llength [[ord::get_db_block] getInsts]]
 
 # Repair rounds
-# Every miss is repaired against its own limit, since a margin would touch a
-# clean layout too. Hold alone aims past zero, by about the 50 ps seen
-# between this extraction and sign-off's.
-set eco_hold_margin_ns 0.05
+# Misses are repaired against the limits themselves, so that the ECO changes
+# as little as it can. The hold margin sits just under zero because at zero
+# or above hold repair also pads the ends that meet hold narrowly: 1,762
+# buffers for two misses of 4 ps in one run, against two resized cells.
+set eco_hold_margin_ns -0.001
 set eco_rounds 3
 set round 0
 foreach {layer adjustment} $route_layer_adjustments {
@@ -176,6 +177,10 @@ while {[total $misses] > 0 && $round < $eco_rounds} {
   }
   puts "ECO round $round: [expr {[llength [$block getInsts]] - [llength $before]}] hold cells, $touched nets to route"
   global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+  if {$touched == 0} {
+    puts "ECO round $round changed nothing, so the misses stand"
+    break
+  }
   route_changes
 
   # Rerouted nets can break the antenna rules again
