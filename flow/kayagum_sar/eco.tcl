@@ -98,15 +98,23 @@ proc net_pins {} {
   return $pins
 }
 
+# A report with text but no violation that can be read stops the stage
 proc count_drc {file} {
   set channel [open $file]
-  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  set text [read $channel]
   close $channel
+  set count [regexp -all -line {^\s*violation type} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "cannot read the router's DRC report $file"
+  }
   return $count
 }
 
 lassign [split $signal_layers -] bottom_layer top_layer
+set routed 0
+file delete $build/reports/eco_drc.rpt
 proc route_changes {} {
+  set ::routed 1
   detailed_route -output_drc $::build/reports/eco_drc.rpt \
     -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
 }
@@ -177,11 +185,13 @@ while {[total $misses] > 0 && $round < $eco_rounds} {
   }
   puts "ECO round $round: [expr {[llength [$block getInsts]] - [llength $before]}] hold cells, $touched nets to route"
   global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-  if {$touched == 0} {
+  if {$touched == 0 && [dict get $misses antenna] == 0} {
     puts "ECO round $round changed nothing, so the misses stand"
     break
   }
-  route_changes
+  if {$touched > 0} {
+    route_changes
+  }
 
   # Rerouted nets can break the antenna rules again
   for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
@@ -198,7 +208,10 @@ if {$round == 0} {
   puts "ECO: the routed layout meets every check, nothing changed"
 } else {
   puts "ECO: $round rounds, [expr {[llength [[ord::get_db_block] getInsts]] - $start_count}] cells added"
-  puts "ECO: router's DRC [count_drc $build/reports/eco_drc.rpt], misses left [total $misses]"
+  if {$routed} {
+    puts "ECO: router's DRC [count_drc $build/reports/eco_drc.rpt]"
+  }
+  puts "ECO: misses left [total $misses]"
   check_supplies
 }
 check_antennas -report_file $build/reports/antenna_eco.rpt
