@@ -128,8 +128,8 @@ set start_count [llength [[ord::get_db_block] getInsts]]
 # Repair rounds
 # Misses are repaired against the limits themselves, so that the ECO changes
 # as little as it can. The hold margin sits just under zero because at zero
-# or above hold repair also pads the ends that meet hold narrowly: 1,762
-# buffers for two misses of 4 ps in one run, against two resized cells.
+# or above hold repair also pads the ends that meet hold narrowly. On one
+# routed layout that took 843 buffers, against 135 just under zero.
 set eco_hold_margin_ns -0.001
 set eco_rounds 3
 set round 0
