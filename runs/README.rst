@@ -27,6 +27,9 @@ freeze-outline 3   sign-off, four checks          n/a       n/a       n/a       
 signoff-freeze 1   SIGNOFF PASS, own miss         +1.212    0.00      +0.127     0         0      690,437 um2, 45.5% of the L
 clock-root         sign-off FAIL, electrical      +0.959    0.00      +0.127     0         0      692,067 um2, 45.5% of the L
 signoff-freeze 2   SIGNOFF PASS, own scripts      +1.167    0.00      +0.131     0         0      692,050 um2, 45.5% of the L
+eco-hold (1)       sign-off FAIL, slack           +1.146    0.00      -0.099     0         0      686,042 um2, 45.5% of the L
+eco-hold (2)       sign-off, four checks          +1.146    0.00      +0.010     0         0      686,993 um2, 45.5% of the L
+eco-hold (3)       final, GDS unchanged           +0.957    0.00      +0.046     0         0      692,050 um2, 45.5% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -41,3 +44,8 @@ rules and hold from its min rules, worst over ss, tt and ff. route-pins
 with its violations at the pins, and its final report was read without
 wires, so its slack is left out. The last row is the one that the clock
 and hold-buffer targets were judged on (clock-insertion, hold-margin).
+
+The eco-hold rows are a scratch build with hold_margin_ns at -0.1 ns,
+before and after the ECO stage, judged by sign-off's routing, antenna,
+slack and electrical checks, and then the normal flow with the stage,
+whose final layout is the same as that of signoff-freeze 2.
