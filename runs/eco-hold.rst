@@ -89,6 +89,7 @@ Router DRC, ECO and fill stages        0                0
 check_antennas, fill stage             0                0
 Sign-off routing, antenna, electrical  PASS             PASS
 Sign-off slack                         FAIL (3 items)   PASS
+Sign-off drc                           not run          PASS (3 items)
 =====================================  ===============  ===============
 
 Sign-off's hold figure for func at tt, and at ff after the ECO, is the
@@ -126,7 +127,10 @@ picoseconds at best, and an ECO that stops at -0.001 ns could leave a
 sign-off miss at ss. At ff the tool is the more pessimistic one (128
 misses against sign-off's one).
 
-Sign-off's drc check on the layout after the ECO is recorded below if it
-finished. LVS, the bench on the netlist, equivalence and the other
-sign-off groups were not run on the scratch layouts. All slack is an
+Sign-off's drc check ran on the layout after the ECO alone (``--only drc``,
+1,618 s) and passed its 3 items, with the SRAMs as black boxes and density
+unchecked. It was not run before the ECO. LVS, the bench on the netlist,
+equivalence and the other sign-off groups were not run on the scratch
+layouts, and sign-off was not run again on the normal flow, whose final
+layout did not change. All slack is an
 estimate, since the SRAMs have only a typical view.
