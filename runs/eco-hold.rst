@@ -117,20 +117,32 @@ hold_margin_ns -0.1    -0.001 ns    135 buffers, 28 resized
 Open points
 -----------
 
-The ECO times with the place-and-route tool, and sign-off disagrees with
-it on the rx inputs at ss. Before the ECO the tool saw -0.010 ns and 4
-misses there where sign-off saw -0.022 ns and 10, and after it +0.031 ns
-where sign-off saw +0.010 ns. Extraction with the max rules at ss moves
-the tool's figure the other way (+0.024 ns before the ECO), so the rules
-do not explain the gap. A repaired end therefore passes sign-off by a few
-picoseconds at best, and an ECO that stops at -0.001 ns could leave a
-sign-off miss at ss. At ff the tool is the more pessimistic one (128
-misses against sign-off's one).
+The ECO times with the place-and-route tool in one session of three
+corners, and sign-off times each corner in a session of its own. The two
+disagree in both directions.
+
+At ff the ECO is the more pessimistic (128 misses against sign-off's one).
+The tx outputs count from a reference register that the constraints pick
+nearest the mean clock arrival at every corner of the session. With three
+corners loaded the ECO took u_dest_counters.g_returned[12].count[14], 1.43
+ns into the ring_clk tree at ff, where sign-off took
+u_slot_access.hold_cell[136] at 1.26 ns. That 0.17 ns is the gap on
+tx_data[35] (-0.272 against -0.099 ns). Reading the constraints after the
+extraction, even into a mode for each corner, still left 95 misses at ff
+and took 130 s more, so the ECO keeps one read.
+
+At ss on the rx inputs the ECO is the more optimistic. It saw -0.010 ns
+and 4 misses before the ECO where sign-off saw -0.022 ns and 10, and
++0.031 ns after it where sign-off saw +0.010 ns. These inputs count from
+rx_clk at the pin, not from a register, and extraction with the max rules
+at ss moves the ECO's figure the other way (+0.024 ns before the ECO), so
+the cause of this gap was not found. An ECO that stops at -0.001 ns could
+therefore leave a sign-off miss at ss, and sign-off stays the judge.
 
 Sign-off's drc check ran on the layout after the ECO alone (``--only drc``,
 1,618 s) and passed its 3 items, with the SRAMs as black boxes and density
 unchecked. It was not run before the ECO. LVS, the bench on the netlist,
 equivalence and the other sign-off groups were not run on the scratch
 layouts, and sign-off was not run again on the normal flow, whose final
-layout did not change. All slack is an
-estimate, since the SRAMs have only a typical view.
+layout did not change. All slack is an estimate, since the SRAMs have
+only a typical view.
