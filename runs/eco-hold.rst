@@ -133,10 +133,13 @@ and took 130 s more, so the ECO keeps one read.
 
 At ss on the rx inputs the ECO is the more optimistic. It saw -0.010 ns
 and 4 misses before the ECO where sign-off saw -0.022 ns and 10, and
-+0.031 ns after it where sign-off saw +0.010 ns. These inputs count from
-rx_clk at the pin, not from a register, and extraction with the max rules
-at ss moves the ECO's figure the other way (+0.024 ns before the ECO), so
-the cause of this gap was not found. An ECO that stops at -0.001 ns could
++0.031 ns after it where sign-off saw +0.010 ns. On rx_data[15] the data
+arrive within 10 ps of each other (2.18 and 2.189 ns), but sign-off's
+capture clock is 25 ps later (2.405 against 2.38 ns), before the ECO in
+both. These inputs count from rx_clk at the pin, not from a register.
+Extraction with the max rules at ss moves the ECO's figure the other way
+(+0.024 ns before the ECO), so the rules alone do not explain the later
+clock, and its cause was not found. An ECO that stops at -0.001 ns could
 therefore leave a sign-off miss at ss, and sign-off stays the judge.
 
 Sign-off's drc check ran on the layout after the ECO alone (``--only drc``,
