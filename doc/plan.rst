@@ -180,9 +180,27 @@ Scan
 
 Every flip-flop is replaced by its scan twin after the floorplan. Sixteen
 chains are stitched after the first global placement, each inside one
-clock domain, split by flop count and ordered by location. No chain ends
-on a synchronizer's first stage. The clock gates' test enable is
-scan_en.
+clock domain and ordered by location. No chain ends on a synchronizer's
+first stage. The clock gates' test enable is scan_en.
+
+Shift time is set by the longest chain, so the chains are shared among
+the domains to make that chain as short as chains inside one domain
+allow. Each domain gets one chain, and each further chain goes to the
+domain whose chains are then the longest. With the flop counts of the
+frozen design this gives the following.
+
+==========  ======  ======  ================
+Domain      Flops   Chains  Flops per chain
+==========  ======  ======  ================
+ring_clk    8,928   11      811 or 812
+rx_clk      2,205   3       735
+port_clk    777     1       777
+hclk        78      1       78
+==========  ======  ======  ================
+
+No sharing does better. A longest chain under 812 flops needs 12 chains
+for ring_clk, and the four left would give rx_clk two chains of 1,103. A
+load of the chains takes 812 scan_clk cycles, 40.6 us at 20 MHz.
 
 RTL freeze
 ----------

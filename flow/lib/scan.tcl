@@ -102,32 +102,27 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Chains per domain in proportion to its flops, at least one each, by the
-# largest remainder
+# Chains per domain, so that the longest chain is as short as chains
+# inside one domain allow. Every domain starts with one chain, and each
+# further chain goes to the domain whose chains are longest. Taking the
+# longest first is optimal here, because a domain's chain length only falls
+# as it gets chains.
 proc share_chains {counts total} {
-  set flops 0
-  dict for {domain count} $counts {
-    incr flops $count
-  }
-  set shares {}
-  set left $total
-  set remainders {}
-  dict for {domain count} $counts {
-    set exact [expr {double($count) * $total / $flops}]
-    set whole [expr {max(1, int($exact))}]
-    dict set shares $domain $whole
-    incr left -$whole
-    lappend remainders [list $domain [expr {$exact - int($exact)}]]
-  }
-  foreach entry [lsort -real -decreasing -index 1 $remainders] {
-    if {$left <= 0} {
-      break
-    }
-    dict incr shares [lindex $entry 0]
-    incr left -1
-  }
-  if {$left != 0} {
+  if {$total < [dict size $counts]} {
     error "cannot share $total chains over [dict size $counts] domains"
+  }
+  set shares [dict map {domain count} $counts {expr {1}}]
+  for {set left [expr {$total - [dict size $counts]}]} {$left > 0} {incr left -1} {
+    set longest ""
+    set longest_length -1
+    dict for {domain count} $counts {
+      set length [expr {($count + [dict get $shares $domain] - 1) / [dict get $shares $domain]}]
+      if {$length > $longest_length} {
+        set longest $domain
+        set longest_length $length
+      }
+    }
+    dict incr shares $longest
   }
   return $shares
 }
