@@ -13,6 +13,7 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make place       flow through global placement"
 	@echo "make ci          what CI runs"
+	@echo "make hold-report hold slack and hold buffers by class of path, into build/views"
 	@echo "make signoff     every level from a clean checkout to GDS, and sign-off"
 
 # Lint with blackbox stand-ins for the kit cells and macros

@@ -8,6 +8,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 VIEW_SCRIPTS := $(FLOW_DIR)/views.tcl $(FLOW_SCRIPTS)
+HOLD_REPORTS := $(VIEWS)/$(DESIGN)_hold.rpt $(VIEWS)/$(DESIGN)_hold_buffers.rpt
 
 # Extraction rules and cell library by corner. The SRAMs have their
 # typical view in every corner.
@@ -34,7 +35,7 @@ define run_view
 endef
 
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(HOLD_REPORTS)
 
 # Every session loads the whole layout, so they run one at a time and keep
 # to the pinned thread count
@@ -84,3 +85,54 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call signature_of,views_lib_$(corner),
   $(VIEW_LIB_$(corner)) $(filter %.lib,$(SRAM_VIEWS)))))
 $(VIEWS)/$(DESIGN)_%.lib: $(call signature,views_lib_%)
 	$(call run_view,liberty_$*,liberty,VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC)))
+
+# Hold by class of path and hold buffers by class, one timer session for
+# each mode and corner on the views' parasitics
+HOLD_WORK := $(VIEWS_WORK)/hold
+HOLD_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HOLD_TABLES := $(foreach session,$(HOLD_SESSIONS),$(HOLD_WORK)/$(session).endpoints.tsv)
+HOLD_CLASSES := python3 scripts/hold_classes.py --chains $(FLOW_BUILD)/scan_chains.tsv --liberty $(VIEW_LIB_ff)
+
+define hold_session
+$(eval $(call signature_of,hold_$(1)_$(2),$(FLOW_BUILD)/final.def $(FLOW_SCRIPTS) scripts/hold_report.tcl \
+  $(VIEW_SDC_$(1)) $(FUNC_SDC_FILES) $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef))
+$(HOLD_WORK)/$(1)_$(2).endpoints.tsv: $(call signature,hold_$(1)_$(2))
+	@mkdir -p $(HOLD_WORK)
+	@echo "hold report: $(1) at $(2)"
+	@FLOW_BUILD=$(abspath $(FLOW_BUILD)) PDK_ROOT=$(PDK_ROOT) FLOW_HOOKS=$(if $(FLOW_HOOKS),$(abspath $(FLOW_HOOKS))) \
+	VIEWS_DIR=$(abspath $(VIEWS)) HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(abspath $(VIEW_SDC_$(1))) \
+	HOLD_OUT=$(abspath $(HOLD_WORK))/$(1)_$(2) $(PNR) scripts/hold_report.tcl > $(HOLD_WORK)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HOLD_WORK)/$(1)_$(2).log; echo "hold report: $(1) at $(2) failed, log in $(HOLD_WORK)/$(1)_$(2).log"; \
+	       rm -f $$@; exit 1; }
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(HOLD_WORK)/$(1)_$(2).log; then \
+	  echo "hold report: $(1) at $(2) read a constraint that matches nothing"; rm -f $$@; exit 1; fi
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call hold_session,$(mode),$(corner)))))
+
+.PHONY: hold-report test-hold-report
+hold-report: $(HOLD_REPORTS)
+
+$(HOLD_REPORTS) &: $(HOLD_TABLES) scripts/hold_classes.py $(FLOW_BUILD)/scan_chains.tsv
+	@$(HOLD_CLASSES) $(foreach session,$(HOLD_SESSIONS),--session $(subst _,:,$(session)):$(HOLD_WORK)/$(session)) \
+	  --label "Layout $(FLOW_BUILD)/final.odb of $$(date -u -r $(FLOW_BUILD)/final.odb '+%Y-%m-%d %H:%M UTC'), \
+	reported $$(date -u '+%Y-%m-%d %H:%M UTC') from the checkout at $$(git rev-parse --short HEAD)" \
+	  --report $(VIEWS)/$(DESIGN)_hold.rpt --buffers $(VIEWS)/$(DESIGN)_hold_buffers.rpt \
+	  || { rm -f $(HOLD_REPORTS); exit 1; }
+	@awk '/^func at ff/ { shown = 1 } shown { print } shown && /^====/ && ++rules == 3 { exit }' $(VIEWS)/$(DESIGN)_hold.rpt
+
+# The bad case must fail, and on each endpoint that it was made to break
+HOLD_BAD := tests/cases/hold_report_bad
+
+test-hold-report:
+	@mkdir -p $(HOLD_WORK)
+	@if python3 scripts/hold_classes.py --session func:ff:$(HOLD_BAD) --chains $(HOLD_BAD).chains.tsv \
+	    --liberty $(VIEW_LIB_ff) --report $(HOLD_WORK)/bad.rpt --buffers $(HOLD_WORK)/bad_buffers.rpt \
+	    > $(HOLD_WORK)/bad.log 2>&1; then \
+	  echo "hold report classified a bad case"; exit 1; fi
+	@for fault in "crossing from rx_clk to ring_clk" "port debug_out" "which no chain lists"; do \
+	  grep -q "$$fault" $(HOLD_WORK)/bad.log \
+	    || { echo "hold report missed the fault: $$fault"; cat $(HOLD_WORK)/bad.log; exit 1; }; \
+	done
+	@grep -q "^hold report: 3 endpoints fit no class" $(HOLD_WORK)/bad.log
+	@echo "hold report: bad case failed as expected"
+
