@@ -4,7 +4,7 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views-work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v) \
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.odb .def .gds .lef .v) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 VIEW_SCRIPTS := $(FLOW_DIR)/views.tcl $(FLOW_SCRIPTS)
@@ -42,6 +42,12 @@ views: $(VIEW_FILES) $(HOLD_REPORTS)
 .NOTPARALLEL: views
 
 # Copies
+$(eval $(call signature_of,views_database,$(FLOW_BUILD)/final.def))
+$(VIEWS)/$(DESIGN).odb $(VIEWS)/$(DESIGN).def &: $(call signature,views_database)
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.odb $(VIEWS)/$(DESIGN).odb
+	cp $(FLOW_BUILD)/final.def $(VIEWS)/$(DESIGN).def
+
 $(eval $(call signature_of,views_gds,$(FLOW_BUILD)/final.gds))
 $(VIEWS)/$(DESIGN).gds: $(call signature,views_gds)
 	@mkdir -p $(@D)
