@@ -142,3 +142,28 @@ test-hold-report:
 	@grep -q "^hold report: 3 endpoints fit no class" $(HOLD_WORK)/bad.log
 	@echo "hold report: bad case failed as expected"
 
+# The abstract read back in OpenROAD with the kit's technology LEF, against
+# the final DEF
+READBACK_TOOL ?= openroad -no_init -exit
+TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+.PHONY: lef-readback test-lef-readback
+lef-readback: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def
+	@mkdir -p $(VIEWS_WORK)/logs
+	@READBACK_LEF=$(VIEWS)/$(DESIGN).lef READBACK_DEF=$(VIEWS)/$(DESIGN).def PDK_ROOT=$(PDK_ROOT) \
+	  $(READBACK_TOOL) scripts/lef_readback.tcl > $(VIEWS_WORK)/logs/lef_readback.log 2>&1; \
+	status=$$?; grep -v '^OpenROAD\|^Features\|license' $(VIEWS_WORK)/logs/lef_readback.log; exit $$status
+
+# The bad case moves tx_start to met4 in a copy of the abstract
+READBACK_BAD := $(VIEWS_WORK)/lef_readback_bad
+
+test-lef-readback: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def
+	@mkdir -p $(READBACK_BAD)
+	@sed '/^  PIN tx_start$$/,/^  END tx_start$$/ s/LAYER met3 ;/LAYER met4 ;/' $(VIEWS)/$(DESIGN).lef > $(READBACK_BAD)/$(DESIGN).lef
+	@if READBACK_LEF=$(READBACK_BAD)/$(DESIGN).lef READBACK_DEF=$(VIEWS)/$(DESIGN).def PDK_ROOT=$(PDK_ROOT) \
+	    $(READBACK_TOOL) scripts/lef_readback.tcl > $(READBACK_BAD).log 2>&1; then \
+	  echo "lef_readback passed an abstract with tx_start on another layer"; exit 1; fi
+	@grep -q "^Mismatch: tx_start on met4 in the abstract, met3 in the DEF" $(READBACK_BAD).log \
+	  || { echo "lef_readback failed for another reason"; cat $(READBACK_BAD).log; exit 1; }
+	@grep "^Mismatch\|^LEF READBACK" $(READBACK_BAD).log
+	@echo "lef_readback: bad case failed as expected"

@@ -21,14 +21,33 @@ switch $view {
     set notch_x [expr {$width / 2 - $notch_pin_inset_um}]
     set notch_y [expr {$height / 2 + $notch_pin_inset_um}]
     set outline [list 0 0 0 $height $width $height $width $notch_y $notch_x $notch_y $notch_x 0]
+
+    # The block's own outline, the L without the pin inset, goes in as
+    # OVERLAP geometry, so that a chip placer can put the SerDes in the
+    # notch. It comes last in OBS, because OpenROAD with a technology LEF
+    # that has no OVERLAP layer (the kit's) drops every obstruction after it.
+    set half_width [expr {$width / 2}]
+    set half_height [expr {$height / 2}]
+    set footprint [list 0 0 0 $height $width $height $width $half_height $half_width $half_height $half_width 0]
+
     set source [open $work/abstract.lef]
     set target [open $views/$design.lef w]
     set cut 0
+    set overlap 0
+    set obstructions 0
     while {[gets $source line] >= 0} {
       set words [regexp -all -inline {\S+} $line]
       if {[lindex $words 0] eq "RECT" && [lmap value [lrange $words 1 4] {expr {double($value)}}] eq [list 0.0 0.0 $width $height]} {
         set line "     POLYGON $outline ;"
         incr cut
+      }
+      if {$words eq "OBS"} {
+        set obstructions 1
+      } elseif {$obstructions && $words eq "END"} {
+        puts $target "    LAYER OVERLAP ;"
+        puts $target "     POLYGON $footprint ;"
+        set obstructions 0
+        incr overlap
       }
       puts $target $line
     }
@@ -37,7 +56,10 @@ switch $view {
     if {$cut == 0} {
       error "Abstract: no obstruction covers the bounding box, so none was cut back to the L"
     }
-    puts "Abstract: $cut obstructions cut back to the L"
+    if {$overlap != 1} {
+      error "Abstract: $overlap OBS sections took the OVERLAP outline, expected one"
+    }
+    puts "Abstract: $cut obstructions cut back to the L, OVERLAP outline added"
   }
 
   spef {
