@@ -105,7 +105,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     error "Hold buffer [$inst getName] has [llength $outputs] outputs"
   }
   set reached [lmap pin [get_fanout -from $outputs -endpoints_only] {get_full_name $pin}]
-  puts $channel [join [list [$inst getName] [$master getName] [format %.3f $area] [join $reached " "]] "\t"]
+  puts $channel [join [list [$inst getName] [$master getName] [format %.4f $area] [join $reached " "]] "\t"]
   incr count
 }
 close $channel
