@@ -154,8 +154,11 @@ lef-readback: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def
 	  $(READBACK_TOOL) scripts/lef_readback.tcl > $(VIEWS_WORK)/logs/lef_readback.log 2>&1; \
 	status=$$?; grep -v '^OpenROAD\|^Features\|license' $(VIEWS_WORK)/logs/lef_readback.log; exit $$status
 
-# The bad case moves tx_start to met4 in a copy of the abstract
+# Two bad cases, each a copy of the abstract: tx_start moved to met4, and
+# the OVERLAP outline put first in OBS, where OpenROAD drops every
+# obstruction after it
 READBACK_BAD := $(VIEWS_WORK)/lef_readback_bad
+READBACK_FIRST := $(VIEWS_WORK)/lef_readback_first
 
 test-lef-readback: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def
 	@mkdir -p $(READBACK_BAD)
@@ -166,4 +169,14 @@ test-lef-readback: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def
 	@grep -q "^Mismatch: tx_start on met4 in the abstract, met3 in the DEF" $(READBACK_BAD).log \
 	  || { echo "lef_readback failed for another reason"; cat $(READBACK_BAD).log; exit 1; }
 	@grep "^Mismatch\|^LEF READBACK" $(READBACK_BAD).log
-	@echo "lef_readback: bad case failed as expected"
+	@mkdir -p $(READBACK_FIRST)
+	@awk '/^    LAYER OVERLAP ;$$/ { skip = 2 } skip > 0 { overlap = overlap $$0 "\n"; skip--; next } { lines[++count] = $$0 } \
+	  END { for (line = 1; line <= count; line++) { print lines[line]; if (lines[line] == "  OBS") printf "%s", overlap } }' \
+	  $(VIEWS)/$(DESIGN).lef > $(READBACK_FIRST)/$(DESIGN).lef
+	@if READBACK_LEF=$(READBACK_FIRST)/$(DESIGN).lef READBACK_DEF=$(VIEWS)/$(DESIGN).def PDK_ROOT=$(PDK_ROOT) \
+	    $(READBACK_TOOL) scripts/lef_readback.tcl > $(READBACK_FIRST).log 2>&1; then \
+	  echo "lef_readback passed an abstract whose obstructions were dropped"; exit 1; fi
+	@grep -q "^Mismatch: no obstruction on met1" $(READBACK_FIRST).log \
+	  || { echo "lef_readback failed for another reason"; cat $(READBACK_FIRST).log; exit 1; }
+	@grep "^LEF READBACK" $(READBACK_FIRST).log
+	@echo "lef_readback: both bad cases failed as expected"

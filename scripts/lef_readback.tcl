@@ -165,12 +165,17 @@ foreach key [lsort [dict keys $sides]] {
 # technology has such a layer
 set notch [list [expr {$width / 2}] 0 $width [expr {$height / 2}]]
 set layers [dict create]
+set areas [dict create]
 set overlap_area 0.0
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
   set name [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
   lassign [microns_of [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $lef_units] x0 y0 x1 y1
   dict incr layers $name
+  if {![dict exists $areas $name]} {
+    dict set areas $name 0.0
+  }
+  dict set areas $name [expr {[dict get $areas $name] + ($x1 - $x0) * ($y1 - $y0)}]
   if {$x0 < [lindex $notch 2] && [lindex $notch 0] < $x1 && $y0 < [lindex $notch 3] && [lindex $notch 1] < $y1} {
     fault "obstruction on $name at $x0 $y0 $x1 $y1 reaches into the notch"
   }
@@ -180,6 +185,20 @@ foreach box [$master getObstructions] {
 }
 puts "Obstruction boxes by layer: $layers"
 set l_area [expr {0.75 * $width * $height}]
+
+# Every routing layer is blocked over the L, less the pin inset at the
+# notch, so that the chip routes over the block on none of them
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set name [$layer getName]
+  if {![dict exists $areas $name]} {
+    fault "no obstruction on $name"
+  } elseif {abs([dict get $areas $name] - $l_area) > 0.01 * $l_area} {
+    fault "obstructions on $name cover [format %.0f [dict get $areas $name]] um2, the L [format %.0f $l_area] um2"
+  }
+}
 if {$overlap_area == 0} {
   if {$overlap_layer} {
     fault "no OVERLAP outline read, though the technology has the layer"
@@ -196,4 +215,4 @@ if {[llength $faults] > 0} {
   puts "LEF READBACK FAIL: [llength $faults] mismatches"
   exit 1
 }
-puts "LEF READBACK PASS: [dict size $def_pins] pins alike in name, layer, shape and side"
+puts "LEF READBACK PASS: [dict size $def_pins] pins alike in name, layer, shape and side, every routing layer blocked over the L"
