@@ -27,6 +27,7 @@ freeze-outline 3   sign-off, four checks          n/a       n/a       n/a       
 signoff-freeze 1   SIGNOFF PASS, own miss         +1.212    0.00      +0.127     0         0      690,437 um2, 45.5% of the L
 clock-root         sign-off FAIL, electrical      +0.959    0.00      +0.127     0         0      692,067 um2, 45.5% of the L
 signoff-freeze 2   SIGNOFF PASS, own scripts      +1.167    0.00      +0.131     0         0      692,050 um2, 45.5% of the L
+lef-readback       hand-off views, LEF read back  n/a       n/a       n/a        n/a       n/a    n/a
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -41,3 +42,7 @@ rules and hold from its min rules, worst over ss, tt and ff. route-pins
 with its violations at the pins, and its final report was read without
 wires, so its slack is left out. The last row is the one that the clock
 and hold-buffer targets were judged on (clock-insertion, hold-margin).
+
+lef-readback made no layout. It read the abstract of the signoff-freeze
+2 layout back in OpenROAD and compared its pins with the final DEF, so
+the row above it stays the last layout run.

@@ -1,0 +1,89 @@
+Hand-off views
+==============
+
+Kayagum-SAR goes to chip integration as one hardened block,
+``kayagum_sar``, placed twice on the switch chip. Everything that the
+chip team needs to place, route, time and verify it is written into
+build/views/ by ``make views``. The Integration notes give the block's
+outline, pins, clocks and resets.
+
+Views
+-----
+
+The views below were made on the final layout of the flow at commit
+1b3f238, the layout of the last run in the signoff-freeze record. The
+copies of the database, DEF, GDS and netlist are that flow's own. The
+abstract, parasitics, timing models and constraints were written by
+``make views`` of 2026-12-22, 21:58 to 22:00 UTC, with the view script of
+commit 5ebf8c2, and the two hold reports by ``make hold-report`` of
+22:01 UTC, with the scripts of commit 27c244d. The release run will
+replace them all.
+
+============================  ================================  ================  =========================
+File (build/views/)           Contents                          Corners, modes    Estimates
+============================  ================================  ================  =========================
+kayagum_sar.odb               routed database of the final      none              none
+                              stage, with fill
+kayagum_sar.def               the same layout as DEF: L-shaped  none              none
+                              die area, pins, cells, wires
+kayagum_sar.gds               layout merged with the kit's      none              none
+                              cells and the SRAM layouts
+kayagum_sar.lef               abstract: pins, obstructions on   none              none
+                              every layer over the L, the L as
+                              OVERLAP geometry
+kayagum_sar.v                 netlist of the final layout,      none              none
+                              without fill cells
+kayagum_sar_CORNER.spef       extracted parasitics              ss (max rules),   none
+                                                                tt (nominal),
+                                                                ff (min rules)
+kayagum_sar_CORNER.lib        timing model of the block         ss, tt, ff;       every arc through an SRAM
+                                                                func only         pin, at every corner
+kayagum_sar_MODE.sdc          constraints as read on the final  func, shift       none
+                              layout, port delays against a
+                              reference register
+kayagum_sar_hold.rpt          hold slack by class of path:      ss, tt, ff;       classes into and out of
+                              worst, total negative, endpoints  func, shift       the SRAMs
+                              under 0.1 ns
+kayagum_sar_hold_buffers.rpt  hold buffers by the class of the  least slack over  the SRAM inputs class
+                              endpoint that each serves,        all six
+                              against the 8% budget
+============================  ================================  ================  =========================
+
+The SRAM macros come with typical Liberty only, so every figure that
+passes through an SRAM pin rests on that view at every corner, with the
+10% derate of the constraints, and is an estimate. Each Liberty model
+says so in its first line, and the hold reports mark those classes.
+
+Notes on the views
+------------------
+
+The ODB is the place-and-route tool's own database. OpenROAD 26Q2 does
+not read it (``incompatible database schema revision 0.139 > 0.129``), so
+any other tool should start from the DEF with the kit's LEFs and the
+flow's copies of the SRAM LEFs.
+
+The abstract ends its OBS with the block's outline on the OVERLAP layer,
+so that a placer can put the ring SerDes in the notch. The kit's
+technology LEF defines no OVERLAP layer. OpenROAD then warns (ODB-0176)
+and drops the outline but keeps the routing obstructions, because the
+outline comes last. A chip team that wants the outline read must add an
+OVERLAP layer to its technology first. The read-back is recorded in the
+lef-readback run.
+
+Each Liberty model is written in a session that loads its own corner
+alone, from the functional constraints without their driving cells, so
+the fast model carries the fast clock-to-output. The hold reports use
+one session a mode and corner for the same reason. The Hold timing
+document gives their tables and what drives the repairs.
+
+Building the views
+------------------
+
+``make views`` builds every file above from the final layout, and
+``make hold-report`` builds only the two hold reports (about a minute).
+``make lef-readback`` reads the abstract back in OpenROAD with the kit's
+technology LEF and compares it with the DEF, and
+``make test-hold-report`` and ``make test-lef-readback`` show both
+scripts failing on bad inputs. Each session of the views and of the hold
+report loads the whole layout, so they run one at a time with the
+THREADS of the place-and-route tool (``make views THREADS=2``).
