@@ -1,7 +1,4 @@
 # Hold endpoints and hold buffers of the final layout, one mode and corner
-# Run in the place-and-route tool. flow/views.mk sets the inputs: FLOW_BUILD,
-# PDK_ROOT, VIEWS_DIR, HOLD_MODE, HOLD_CORNER, HOLD_SDC and HOLD_OUT.
-# scripts/hold_classes.py classifies what this writes.
 
 foreach name {FLOW_BUILD VIEWS_DIR HOLD_MODE HOLD_CORNER HOLD_SDC HOLD_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -43,11 +40,12 @@ proc pin_kind {pin} {
   if {[$pin is_top_level_port]} {
     return port
   }
-  set master [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$master eq "NULL"} {
-    return "pin -"
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "No instance $name in the database"
   }
-  set master [$master getMaster]
+  set master [$inst getMaster]
   return [list [expr {[$master isBlock] ? "macro" : "pin"}] [$master getName]]
 }
 

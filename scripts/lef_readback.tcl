@@ -1,7 +1,4 @@
-# Read the block's abstract back with the kit's technology LEF and compare
-# its pins, their sides and layers with the final DEF
-# Run in OpenROAD, with READBACK_LEF, READBACK_DEF and PDK_ROOT set.
-# READBACK_OVERLAP_LAYER=1 adds an OVERLAP layer to the technology first.
+# The abstract read back with the kit's technology LEF, against the final DEF
 
 foreach name {READBACK_LEF READBACK_DEF PDK_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -20,6 +17,9 @@ proc fault {text} {
 # Abstract
 read_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set tech [[ord::get_db] getTech]
+
+# The kit's technology has no OVERLAP layer. READBACK_OVERLAP_LAYER=1 adds
+# one, as a chip team would to read the outline.
 set overlap_layer [expr {[info exists ::env(READBACK_OVERLAP_LAYER)] && $::env(READBACK_OVERLAP_LAYER)}]
 if {$overlap_layer} {
   odb::dbTechLayer_create $tech OVERLAP OVERLAP
