@@ -16,7 +16,7 @@ copies of the database, DEF, GDS and netlist are that flow's own. The
 abstract, parasitics, timing models and constraints were written by
 ``make views`` of 2026-12-22, 21:58 to 22:00 UTC, with the view script of
 commit 5ebf8c2, and the two hold reports by ``make hold-report`` of
-22:01 UTC, with the scripts of commit 27c244d. The release run will
+22:23 UTC, with the scripts of commit 18c8627. The release run will
 replace them all.
 
 ============================  ================================  ================  =========================

@@ -62,10 +62,10 @@ whatever final database the flow leaves.
 Hold slack
 ----------
 
-The tables below come from ``make hold-report`` of 2026-12-22 22:01 UTC
+The tables below come from ``make hold-report`` of 2026-12-22 22:23 UTC
 on the final layout made by the flow at commit 1b3f238, the layout of
 the last run in the signoff-freeze record. The report scripts are those
-of commit 27c244d. These tables will be replaced by those of the release
+of commit 18c8627. These tables will be replaced by those of the release
 run. Endpoints are counted at ff. No class has a negative slack in any
 mode or corner, so the total negative slack is zero everywhere. The last
 column counts endpoints with less than 0.1 ns of hold slack at ff (none
