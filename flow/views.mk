@@ -145,7 +145,6 @@ test-hold-report:
 # The abstract read back in OpenROAD with the kit's technology LEF, against
 # the final DEF
 READBACK_TOOL ?= openroad -no_init -exit
-TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 .PHONY: lef-readback test-lef-readback
 lef-readback: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).def
