@@ -11,11 +11,10 @@ the buffers that it adds are named hold_buffer_* so that their area can
 be told apart from the rest of the netlist. The specification allows 8%
 of standard-cell area for them.
 
-This page gives the hold slack of the final layout by class of path, the
-hold buffers by the class that they serve, and what drives the repair in
-each class. The verdict on hold stays with the sign-off command, which
-extracts its own parasitics. These figures are a report for the chip
-team and for us.
+The verdict on hold stays with the sign-off command, which extracts its
+own parasitics. The figures below are a report, for the chip team and
+for us, of where the hold margin of the final layout lies and what it
+cost.
 
 How the figures are made
 ------------------------
