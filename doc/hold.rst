@@ -54,8 +54,9 @@ as a crossing between asynchronous domains whose hold exception has gone
 missing, stops the report with an error. ``make test-hold-report`` shows
 this on a small bad case.
 
-The ODB, SPEF and SDC views are found by name in build/, and the SRAM
-pins, scan data pins and chain members by query, so the report runs on
+Each session reads the final database and the SPEF views from build/
+and the project's own func or shift constraints. The SRAM pins, scan
+data pins and chain members are found by query, so the report runs on
 whatever final database the flow leaves.
 
 Hold slack
