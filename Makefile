@@ -78,10 +78,12 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 FINAL_NETLIST_CHECKS := CHECK_NETLIST=$(BUILD)/flow/final.v CHECK_FLOW_STAGE=$(BUILD)/flow/final.def
 SIGNOFF_OWN_CHECKS := check-floorplan clock-targets hold-buffers \
-  "scan-shift $(FINAL_NETLIST_CHECKS)" "reset-xcheck $(FINAL_NETLIST_CHECKS)"
+  "scan-shift $(FINAL_NETLIST_CHECKS)" "reset-xcheck $(FINAL_NETLIST_CHECKS)" hold-report lef-readback
 
+# The hold report is one of the steps after the sign-off command, so that
+# an endpoint that it cannot classify does not stop the command.
 .PHONY: signoff
-signoff: gds views
+signoff: gds $(VIEW_FILES)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) \
 	  2>&1 | tee $(BUILD)/signoff.log; \
@@ -94,4 +96,4 @@ signoff: gds views
 # What CI runs, step by step (.ci/run calls each prerequisite in turn)
 .PHONY: ci
 ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad \
-  test-clock-targets test-hold-buffers
+  test-clock-targets test-hold-buffers test-hold-report
