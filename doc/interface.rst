@@ -109,21 +109,22 @@ Ring receive and slot framing
 The node registers ``rx_data`` and ``rx_start`` at the pins on every
 rx_clk edge and writes each word into a 16-entry elastic buffer. The
 ring_clk side keeps its own slot counter, which runs freely in steps of
-four words from ring_rst_n on. The buffer locks by reading an entry that
-has ``rx_start`` set just as the counter reaches word 0, with 8 to 11
-words held. A start that would lock with more is dropped with its whole
-slot. Up to three more words can wait for the counter's phase, which is
-why the buffer holds 16. Reading then continues one word per cycle.
+four words from ring_rst_n on. Once the buffer is locked, the node reads
+one word per cycle, and it reads word 0 of each slot in the counter's
+word 3, so that the read register shows it as word 0 in the next cycle.
 
-The fill is counted in words held, from the word-0 entry on, as the
-ring_clk side sees the synchronized write pointer. That view trails the
-writes by two to three words, so the fill used is the synchronized count
-plus two, and the true fill is that or one more. ``STATUS.FILL`` shows
-the fill seen one cycle before the last word 0, saturated at 15.
+The fill F is counted in words held from the head on, where the head is
+the oldest entry not yet read or dropped, as the ring_clk side sees the
+synchronized write pointer. That view trails the writes by two to three
+words, so F is the synchronized count plus two, and the true fill is F or
+one more. Every cycle adds the word written in it, and every word read or
+dropped takes one away, so at the nominal rate F stays constant while the
+buffer is locked. ``STATUS.FILL`` is taken in the counter's word 2 and
+shows F as it will be in the next cycle, the one that reads word 0,
+saturated at 15.
 
-Before lock the node behaves as if it received empty slots with the
-token clear on its own counter. At each slot boundary it checks the fill
-and the framing:
+While locked, the node checks the fill and the framing at each slot
+boundary:
 
 * under 4 words: it reads nothing for four cycles and sends that gap as
   one empty slot with the token clear;
@@ -136,8 +137,42 @@ and the framing:
   the rest of the slot is sent as zeros and it unlocks. A cell in that
   slot then fails its payload CRC at the receiver.
 
-Each of these counts one elastic slip, and the node locks again as
-above. A slot is never repeated.
+Each of these counts one elastic slip. A slot is never repeated.
+
+Lock search
+~~~~~~~~~~~
+
+Before lock the node behaves as if it received empty slots with the
+token clear on its own counter. It decides in every cycle by the head,
+F and the counter's word w, and the first row that matches applies:
+
+====================  ======================  ==========================================
+Head                  Condition               Action
+====================  ======================  ==========================================
+``rx_start`` set      F + 3 - w > 11          the head and the three entries after it
+                                              are dropped
+``rx_start`` clear    F > 11                  the head and the three entries after it
+                                              are dropped
+``rx_start`` clear    F >= 8                  the head is dropped
+``rx_start`` set      F >= 8 and w = 3        the head is read as word 0, and the
+                                              buffer is locked
+any                   otherwise               nothing is read or dropped
+====================  ======================  ==========================================
+
+A start that waits gains one word per cycle and reaches word 3 with
+F + 3 - w words, so the buffer locks with 8 to 11 words held, and a start
+that would lock with more is dropped with its whole slot. Up to three more
+words can wait for the counter's phase, which is why the buffer holds 16.
+
+Every slot whose start is dropped is lost. After an unlock because the
+entry due as word 0 has no ``rx_start``, the search starts in the
+counter's word 3 at that entry, and at the nominal rate with the F that
+``STATUS.FILL`` showed. For example, with ``STATUS.FILL`` at 11 and three
+words without ``rx_start`` ahead of the next slot, the search drops those
+words in words 3, 0 and 1, meets the start in word 2 with F at 11, where
+it would lock with 12, and drops that slot. It meets the next start in
+word 3 with F at 8 and locks, so one slot is lost and ``STATUS.FILL``
+then reads 8.
 
 Node transit
 ------------

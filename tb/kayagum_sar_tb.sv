@@ -1001,7 +1001,7 @@ module kayagum_sar_tb;
     check_counters("framing");
   endtask
 
-  // Elastic slips with rx_clk 0.5% fast, then 0.5% slow
+  // Elastic slips with rx_clk 0.5% fast, then 0.5% slow, and relocks at the nominal rate
   task automatic run_slip();
     int rotation;
     logic [31:0] value;
@@ -1029,6 +1029,96 @@ module kayagum_sar_tb;
     drain("slip");
     check_counters("slip");
     check_rotation("slip, after", rotation);
+    check_relocks();
+    check_counters("slip, relocks");
+  endtask
+
+  // Slots that a relock loses, by the lock search rule of the interface
+  // specification. The search starts in the counter's word 3 after the unlock,
+  // with the fill that STATUS.FILL showed, at the first of the extra words.
+  // Every cycle writes one word, so the fill grows by one less what is dropped.
+  function automatic void predict_relock(int fill, int extra, output int lost, output int lock_fill);
+    int head;
+    int word;
+    int dropped;
+    bit start;
+    head = 0;
+    word = 3;
+    lost = -1;
+    lock_fill = -1;
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      start = head >= extra && (head - extra) % 4 == 0;
+      if (start && fill >= 8 && fill + 3 - word <= 11 && word == 3) begin
+        lost = (head - extra) / 4;
+        lock_fill = fill;
+        return;
+      end
+      if (start ? fill + 3 - word > 11 : fill > 11)
+        dropped = 4;
+      else if (!start && fill >= 8)
+        dropped = 1;
+      else
+        dropped = 0;
+      head += dropped;
+      fill += 1 - dropped;
+      word = (word + 1) % 4;
+    end
+  endfunction
+
+  // Relocks after extra words on rx, with the peer as master and a full slot
+  // in every slot so that each lost slot is seen. The first offset of each
+  // pair brings the fill to 11, from which the second drops a slot at word 1,
+  // 2 or 3 of the counter.
+  task automatic check_relocks();
+    logic [31:0] status;
+    int fill;
+    int extra;
+    int lost;
+    int lost_before;
+    int expected_lost;
+    int expected_fill;
+    int drops;
+    config_t cfg;
+    peer_master = 1;
+    cfg = config_now();
+    cfg.master = 0;
+    configure(cfg);
+    peer_absent_percent = 100;
+    peer_send_percent = 100;
+    peer_send = 1;
+    micro(10.0);
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "relock: STATUS.LOCKED before the first offset");
+
+    drops = 0;
+    for (int step = 0; step < 6; step++) begin
+      read_reg(REG_STATUS, status);
+      fill = int'(status[7:4]);
+      if (step % 2 == 1)
+        extra = step / 2 + 1;
+      else if (fill >= 8 && fill <= 10)
+        extra = fill - 7;
+      else
+        extra = 3;
+      predict_relock(fill, extra, expected_lost, expected_fill);
+      lost_before = mon_lost_slots;
+      open_loss_window();
+      u_peer.extra_words = extra;
+      u_monitor.loss_until = $realtime + 3000.0;
+      count_certain(CNT_SLIP);
+      micro(5.0);
+      lost = mon_lost_slots - lost_before;
+      drops += lost;
+      if (lost != expected_lost)
+        tb_error($sformatf("relock: %0d extra words at fill %0d lost %0d slots, %0d expected", extra, fill,
+                           lost, expected_lost));
+      expect_reg(REG_STATUS, 32'hF1, {24'h0, 4'(expected_fill), 4'h1},
+                 $sformatf("relock: STATUS after %0d extra words at fill %0d", extra, fill));
+      tb_note($sformatf("relock: %0d extra words at fill %0d, %0d slots lost, fill %0d after", extra, fill, lost,
+                        expected_fill));
+    end
+    if (drops < 3)
+      tb_error($sformatf("relock: only %0d slots dropped in six relocks, so the search seldom dropped a slot", drops));
+    drain("relock");
   endtask
 
   // Resets, each alone in mid-traffic

@@ -686,6 +686,7 @@ package kayagum_tb_pkg;
   int mon_tx_inserted = 0;
   int mon_rx_local = 0;
   int mon_tx_tokens = 0;
+  int mon_lost_slots = 0;           // full slots that had to pass and were lost in a loss window
   realtime mon_last_latency = 0.0;
   int mon_latency_samples = 0;
   realtime mon_token_departures[$];

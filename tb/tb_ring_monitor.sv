@@ -209,6 +209,8 @@ module tb_ring_monitor (
         tb_error($sformatf("full slot from %0d to %0d seq %0d arrived at %0.1f ns and never left",
                            source_of(passing[0].slot), dest_of(passing[0].slot),
                            seq_of(passing[0].slot), passing[0].stamp));
+      else if (passing[0].outcomes == OUT_PASS)
+        mon_lost_slots++;
       void'(passing.pop_front());
     end
     while (token_pending.size() > 0 && token_pending[0] < limit) begin
@@ -334,6 +336,8 @@ module tb_ring_monitor (
       if ((gone.outcomes & ~OUT_PASS) == 0 && !gone.may_lost)
         tb_error($sformatf("full slot from %0d to %0d was dropped where it had to pass",
                            source_of(gone.slot), dest_of(gone.slot)));
+      else if ((gone.outcomes & ~OUT_PASS) == 0)
+        mon_lost_slots++;
     end
     begin
       entry_t passed;
