@@ -5,6 +5,10 @@ TB_TOP := kayagum_sar_tb
 TB_FILES := tb/kayagum_tb_pkg.sv tb/tb_ahb_master.sv tb/tb_axis_source.sv tb/tb_axis_sink.sv \
   tb/tb_ring_monitor.sv tb/tb_ring_peer.sv tb/kayagum_sar_tb.sv
 TB_DATA := tests/cases/header_crc.hex tests/cases/cells.hex
+# Checks bound into RTL modules. They stay out of files.f and of the bench
+# that design.json lists, because the netlists that sign-off simulates are
+# flat and have no modules to bind them to.
+TB_CHECKS := tb/tb_state_checks.sv
 TB_RUNS := workload reset_ring reset_h reset_rx reset_port errors buffers framing slip peak
 TB_PERIOD_NS ?= 13.333
 TB_JOBS ?= 4
@@ -47,10 +51,10 @@ $(TB_BUILD)/files.f: $(TB_RTL) $(TB_FILES) $(TB_MODELS) tb/tb.mk | tb-models
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TB_DEFINES) --timescale 1ns/1ps $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) > $@
 
-$(TB_BINARY): $(TB_BUILD)/files.f $(TB_RTL) $(TB_FILES) $(TB_MODELS)
+$(TB_BINARY): $(TB_BUILD)/files.f $(TB_RTL) $(TB_FILES) $(TB_CHECKS) $(TB_MODELS)
 	@echo "tb: building the bench in Verilator, log in $(TB_BUILD)/build.log"
 	@$(VERILATOR) --binary --timing -j $(TB_JOBS) --top-module $(TB_TOP) -Wno-fatal -Wno-lint -Wno-style \
-	  -CFLAGS -O1 -Mdir $(TB_BUILD)/obj -f $(TB_BUILD)/files.f > $(TB_BUILD)/build.log 2>&1 \
+	  -CFLAGS -O1 -Mdir $(TB_BUILD)/obj -f $(TB_BUILD)/files.f $(TB_CHECKS) > $(TB_BUILD)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(TB_BUILD)/build.log; exit 1; }
 
 # One run: the verdict is the last line that the bench prints
