@@ -27,6 +27,7 @@ freeze-outline 3   sign-off, four checks          n/a       n/a       n/a       
 signoff-freeze 1   SIGNOFF PASS, own miss         +1.212    0.00      +0.127     0         0      690,437 um2, 45.5% of the L
 clock-root         sign-off FAIL, electrical      +0.959    0.00      +0.127     0         0      692,067 um2, 45.5% of the L
 signoff-freeze 2   SIGNOFF PASS, own scripts      +1.167    0.00      +0.131     0         0      692,050 um2, 45.5% of the L
+bench-relock       sign-off, RTL checks only      n/a       n/a       n/a        n/a       n/a    n/a
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -41,3 +42,6 @@ rules and hold from its min rules, worst over ss, tt and ff. route-pins
 with its violations at the pins, and its final report was read without
 wires, so its slack is left out. The last row is the one that the clock
 and hold-buffer targets were judged on (clock-insertion, hold-margin).
+
+bench-relock ran only the sign-off checks that need no layout (lock,
+design, bench, mutants and coverage), so it has no layout figures.

@@ -1111,10 +1111,12 @@ module kayagum_sar_tb;
       if (lost != expected_lost)
         tb_error($sformatf("relock: %0d extra words at fill %0d lost %0d slots, %0d expected", extra, fill,
                            lost, expected_lost));
-      expect_reg(REG_STATUS, 32'hF1, {24'h0, 4'(expected_fill), 4'h1},
-                 $sformatf("relock: STATUS after %0d extra words at fill %0d", extra, fill));
+      read_reg(REG_STATUS, status);
+      if (!status[0] || int'(status[7:4]) != expected_fill)
+        tb_error($sformatf("relock: STATUS %h after %0d extra words at fill %0d, locked with fill %0d expected",
+                           status, extra, fill, expected_fill));
       tb_note($sformatf("relock: %0d extra words at fill %0d, %0d slots lost, fill %0d after", extra, fill, lost,
-                        expected_fill));
+                        status[7:4]));
     end
     if (drops < 3)
       tb_error($sformatf("relock: only %0d slots dropped in six relocks, so the search seldom dropped a slot", drops));
