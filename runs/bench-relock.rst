@@ -53,8 +53,8 @@ slots are dropped in all. The slip run on the RTL gives:
    relock: 2 extra words at fill 9, 0 slots lost, fill 11 after
    relock: 3 extra words at fill 11, 1 slots lost, fill 8 after
 
-Each mutation was applied by hand to a scratch copy of the RTL (never
-committed), and the slip run failed on both:
+Each mutation was applied to a scratch copy of the RTL (never committed),
+and the slip run failed on both:
 
 ::
 
@@ -110,8 +110,11 @@ The draw did not change. signoff-bench-1 drew the same 50 mutants at the
 same places as the last full sign-off run, and only the verdicts of 11
 and 91 changed, both now caught by the slip run. The run was
 ``signoff run --only lock,design,bench,mutants,coverage`` on commit
-a33c639. All five checks passed and ``make sim`` passed all ten runs in
-10.1 s.
+a33c639. signoff-bench-2 repeated it on 96d71a6, which adds the bound
+checks and the fill message, with the same draw, verdicts and coverage
+and 11.2 s of RTL simulation. Both ended SIGNOFF PARTIAL with all five
+checks passed, and ``make sim`` passed all ten runs in 10.1 s. The slip
+run also passed in the four-state simulator (``make sim-4state``).
 
 Not run
 -------

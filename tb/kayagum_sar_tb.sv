@@ -1033,10 +1033,10 @@ module kayagum_sar_tb;
     check_counters("slip, relocks");
   endtask
 
-  // Slots that a relock loses, by the lock search rule of the interface
-  // specification. The search starts in the counter's word 3 after the unlock,
-  // with the fill that STATUS.FILL showed, at the first of the extra words.
-  // Every cycle writes one word, so the fill grows by one less what is dropped.
+  // Slots that a relock loses, by the lock search rule. The search starts in
+  // the counter's word 3 after the unlock, with the fill that STATUS.FILL
+  // showed, at the first of the extra words. Every cycle writes one word, so
+  // the fill grows by one less what is dropped.
   function automatic void predict_relock(int fill, int extra, output int lost, output int lock_fill);
     int head;
     int word;
@@ -1067,8 +1067,8 @@ module kayagum_sar_tb;
 
   // Relocks after extra words on rx, with the peer as master and a full slot
   // in every slot so that each lost slot is seen. The first offset of each
-  // pair brings the fill to 11, from which the second drops a slot at word 1,
-  // 2 or 3 of the counter.
+  // pair brings the fill to 11, from which the second drops a slot at word 0,
+  // 1 or 2 of the counter.
   task automatic check_relocks();
     logic [31:0] status;
     int fill;
