@@ -1,5 +1,5 @@
 bench-relock: slots lost in a relock, and the four mutants that remain
-=====================================================================
+======================================================================
 
 The sign-off mutants check draws 30 mutants over the whole RTL and 20 more
 in control logic. In the last run of signoff-freeze the bench caught 26 and
@@ -84,7 +84,8 @@ Every read of cl_returned is qualified by cl_start, and every read of
 ready_next_ok by ready_nonempty, so no output can see the value that a
 missing reset leaves. Mutants 27 and 93 act only while fin_wants is set,
 which is the third state. All ten runs pass with the checks. Each fired
-on its scratch RTL change (last column) in every run that reached it.
+on its scratch RTL change (last column), the first two in all ten runs
+and the third in nine of them.
 
 These checks are not proofs. They show only that the ten runs never
 reach the states, and sign-off's own proof did not settle the four
@@ -113,7 +114,7 @@ and 91 changed, both now caught by the slip run. The run was
 a33c639. signoff-bench-2 repeated it on 96d71a6, which adds the bound
 checks and the fill message, with the same draw, verdicts and coverage
 and 11.2 s of RTL simulation. Both ended SIGNOFF PARTIAL with all five
-checks passed, and ``make sim`` passed all ten runs in 10.1 s. The slip
+checks passed, and ``make sim`` passed all ten runs in 9.0 to 10.3 s. The slip
 run also passed in the four-state simulator (``make sim-4state``).
 
 Not run
