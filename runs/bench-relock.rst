@@ -132,3 +132,12 @@ on a scratch RTL change that lets the search lock with 12 words
 
 The guard of three dropped slots failed there too (only 2 dropped), and
 on the RTL with its bar raised to four.
+
+The slip run was also started from random two-state values in Verilator
+(``+verilator+rand+reset+2``) with seeds 1 to 9. Seeds 3 and 7 passed
+with the same relock counts. The others stopped at 7 ns, before the reset
+synchronizers act, on RTL assertions in seg_queues, ahb_regs, ras_egress,
+slot_access and insert_stage, whose guard ``rst_n !== 1'b1`` is open
+while a synchronizer starts at 1. The RTL is frozen and sign-off's runs
+from random starts use netlists without assertions, so this is listed
+here as a weakness of RTL simulation from random starts, not fixed.
