@@ -27,6 +27,8 @@ freeze-outline 3   sign-off, four checks          n/a       n/a       n/a       
 signoff-freeze 1   SIGNOFF PASS, own miss         +1.212    0.00      +0.127     0         0      690,437 um2, 45.5% of the L
 clock-root         sign-off FAIL, electrical      +0.959    0.00      +0.127     0         0      692,067 um2, 45.5% of the L
 signoff-freeze 2   SIGNOFF PASS, own scripts      +1.167    0.00      +0.131     0         0      692,050 um2, 45.5% of the L
+lef-readback       hand-off views, LEF read back  n/a       n/a       n/a        n/a       n/a    n/a
+bench-relock       sign-off, RTL checks only      n/a       n/a       n/a        n/a       n/a    n/a
 eco-hold (1)       sign-off FAIL, slack           +1.146    0.00      -0.099     0         0      686,042 um2, 45.5% of the L
 eco-hold (2)       sign-off, four checks          +1.146    0.00      +0.010     0         0      686,993 um2, 45.5% of the L
 eco-hold (3)       final, GDS unchanged           +0.957    0.00      +0.046     0         0      692,050 um2, 45.5% of the L
@@ -44,6 +46,11 @@ rules and hold from its min rules, worst over ss, tt and ff. route-pins
 with its violations at the pins, and its final report was read without
 wires, so its slack is left out. The last row is the one that the clock
 and hold-buffer targets were judged on (clock-insertion, hold-margin).
+
+lef-readback made no layout. It read the abstract of the signoff-freeze
+2 layout back in OpenROAD and compared its pins with the final DEF.
+bench-relock ran only the sign-off checks that need no layout (lock,
+design, bench, mutants and coverage), so it has no layout figures.
 
 The eco-hold rows are a scratch build with hold_margin_ns at -0.1 ns,
 before and after the ECO stage, judged by sign-off's routing, antenna,
