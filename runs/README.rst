@@ -29,6 +29,9 @@ clock-root         sign-off FAIL, electrical      +0.959    0.00      +0.127    
 signoff-freeze 2   SIGNOFF PASS, own scripts      +1.167    0.00      +0.131     0         0      692,050 um2, 45.5% of the L
 lef-readback       hand-off views, LEF read back  n/a       n/a       n/a        n/a       n/a    n/a
 bench-relock       sign-off, RTL checks only      n/a       n/a       n/a        n/a       n/a    n/a
+eco-hold (1)       sign-off FAIL, slack           +1.146    0.00      -0.099     0         0      686,042 um2, 45.5% of the L
+eco-hold (2)       sign-off, four checks          +1.146    0.00      +0.010     0         0      686,993 um2, 45.5% of the L
+eco-hold (3)       final, GDS unchanged           +0.957    0.00      +0.046     0         0      692,050 um2, 45.5% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -48,3 +51,8 @@ lef-readback made no layout. It read the abstract of the signoff-freeze
 2 layout back in OpenROAD and compared its pins with the final DEF.
 bench-relock ran only the sign-off checks that need no layout (lock,
 design, bench, mutants and coverage), so it has no layout figures.
+
+The eco-hold rows are a scratch build with hold_margin_ns at -0.1 ns,
+before and after the ECO stage, judged by sign-off's routing, antenna,
+slack and electrical checks, and then the normal flow with the stage,
+whose final layout is the same as that of signoff-freeze 2.
