@@ -130,31 +130,33 @@ proc bypass_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
-# The only load of a net, where it is a clock buffer
-proc lone_clock_buffer {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] == 1 && [is_clock_repeater [[lindex $loads 0] getMaster]]
-      && ![is_inverter [[lindex $loads 0] getMaster]]} {
-    return [lindex $loads 0]
-  }
-  return ""
-}
-
-# The tree builder puts its root buffer on the port, ahead of the clock mux
-# that stands beside it, which costs about 0.2 ns of insertion at ss. The
-# buffer goes and the port drives the mux directly.
+# The tree builder puts its root cells on the port, ahead of the clock mux
+# that stands beside it, which costs about 0.2 ns of insertion at ss. They
+# go and the port drives the mux directly. An inverter tree puts a pair
+# there. An odd count would leave scan_clk, on the mux's other input, with
+# the wrong polarity at the registers, so that stops the stage.
 proc remove_port_buffers {ports} {
   set block [ord::get_db_block]
   foreach port $ports {
-    set buffer [lone_clock_buffer [[$block findBTerm $port] getNet]]
-    if {$buffer ne ""} {
-      puts "Removed [$buffer getName] behind $port"
-      bypass_buffer $buffer
+    set net [[$block findBTerm $port] getNet]
+    set inverted 0
+    while {1} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![is_clock_repeater [[lindex $loads 0] getMaster]]} {
+        break
+      }
+      set cell [lindex $loads 0]
+      set inverted [expr {$inverted ^ [is_inverter [$cell getMaster]]}]
+      puts "Removed [$cell getName] behind $port"
+      bypass_buffer $cell
+    }
+    if {$inverted} {
+      error "$port drove an odd number of inverters ahead of its clock mux"
     }
   }
 }
@@ -250,23 +252,105 @@ proc distribute_scan_clock {port domains buffer spacing} {
 
 # The tree builder may hang a mux's trunk branches straight on its output,
 # and a mux2_8 driving 0.17 pF of trunk gave 0.53 ns edges at ss. Such a
-# mux gets a clock buffer beside it, which drives the branches.
+# mux gets a clock buffer beside it, which drives the branches. Where the
+# mux drives one tree cell, the builder tends to put that cell several
+# hundred microns away, toward the middle of the sinks, and the mux then
+# takes 0.5 ns to drive the wire. That cell moves beside the mux.
 proc buffer_clock_mux_outputs {domains buffer} {
   foreach domain $domains {
     set mux [clock_mux_of $domain]
     set loads {}
+    set cells {}
     foreach iterm [[[$mux findITerm X] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend cells [$iterm getInst]
       }
     }
-    if {[llength $loads] < 2} {
+    set location [lmap value [inst_center $mux] {microns $value}]
+    if {[llength $loads] == 1} {
+      set cell [lindex $cells 0]
+      if {[is_clock_repeater [$cell getMaster]]} {
+        lassign [inst_center $cell] x y
+        lassign $location mx my
+        set distance [expr {abs([microns $x] - $mx) + abs([microns $y] - $my)}]
+        $cell setLocation [dbu $mx] [dbu $my]
+        puts [format "%s: root cell %s moved %.0f um to the mux" $domain [$cell getName] $distance]
+      }
       continue
     }
-    set location [lmap value [inst_center $mux] {microns $value}]
     set root [insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
       -buffer_name ${domain}_root_buffer -net_name ${domain}_root]
     set_dont_touch $root
     puts "$domain: root buffer for [llength $loads] branches"
+  }
+}
+# The placer leaves a clock gate up to 580 um from the middle of its
+# registers, since only its enable pulls on it, and the tree below the gate
+# then has to cover the whole way. Each gate goes to the mean position of
+# its registers (the nearest register, where that falls on a macro) and is
+# held there while the tree is built. On the elastic buffer's gates, each
+# with 129 registers over 900 um, this took 0.12 ns off rx_clk.
+proc place_clock_gates {pattern} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set points {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [inst_center [$iterm getInst]]
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set x [expr {int($x / [llength $points])}]
+    set y [expr {int($y / [llength $points])}]
+    foreach box $macros {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set best 1e18
+        foreach point $points {
+          set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+          if {$distance < $best} {
+            set best $distance
+            lassign $point bx by
+          }
+        }
+        set x $bx
+        set y $by
+        break
+      }
+    }
+    lassign [inst_center $inst] gx gy
+    set total [expr {$total + abs($gx - $x) + abs($gy - $y)}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setDoNotTouch 1
+    incr moved
+  }
+  puts [format "Clock gates: %d moved to their registers, %.0f um on average" $moved [expr {$moved ? [microns $total] / $moved : 0}]]
+}
+
+# Gates free again for repair
+proc release_clock_gates {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+    }
   }
 }
