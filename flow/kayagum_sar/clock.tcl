@@ -20,6 +20,7 @@ clock_tree_synthesis -root_buf $clock_tree_buffer -buf_list $clock_buffers \
 remove_port_buffers $scan_domains
 release_clock_gates *__sdlclkp_*
 buffer_clock_mux_outputs $scan_domains $clock_root_buffer
+split_clock_nets $scan_domains $clock_split_slew_ns
 
 # hclk has a shallow tree, and its flops read ring_clk registers directly
 match_clock_latency hclk ring_clk $clock_delay_buffer $clock_latency_tolerance_ns

@@ -85,6 +85,9 @@ set clock_cluster_size 30
 set clock_cluster_diameter_um 200
 set clock_max_slew_ns 0.15
 set clock_max_skew_ns 0.3
+# Tree nets whose loads see more than this on the estimates are split. The
+# routed layout read 0.51 ns at sign-off where the estimates read 0.44.
+set clock_split_slew_ns 0.4
 set clock_ndr half
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_latency_tolerance_ns 0.15

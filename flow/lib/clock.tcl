@@ -354,3 +354,97 @@ proc release_clock_gates {pattern} {
     }
   }
 }
+
+# Clock buffers and inverters of the trees below the muxes, through the
+# clock gates
+proc clock_tree_cells {domains} {
+  set cells {}
+  set queue [lmap domain $domains {[[clock_mux_of $domain] findITerm X] getNet}]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_clock_repeater $master]} {
+        lappend cells $inst
+      } elseif {![string match *dlclkp* [$master getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# The tree builder hangs some branches on one cell at the middle of a long
+# net, 2,300 um for two loads, whose far ends then see edges over the limit
+# once routed (0.51 ns at ss, where sign-off allows 0.5). Such a cell gets
+# a twin on the same input, beside it, which takes the loads on the far
+# side of the net. Each half then drives half the wire.
+proc split_clock_nets {domains limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set index 0
+  foreach inst [clock_tree_cells $domains] {
+    set output [[$inst getMaster] findMTerm X]
+    set output_name [expr {$output eq "NULL" ? "Y" : "X"}]
+    set net [[$inst findITerm $output_name] getNet]
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set pin [get_pins [string map {\[ \\[ \] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$worst <= $limit || [llength $loads] < 2} {
+      continue
+    }
+
+    # Loads on the side of the driver's wider spread go to the twin
+    lassign [inst_center $inst] x0 y0
+    set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 1}]
+    set horizontal [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set far {}
+    foreach iterm $loads x $xs y $ys {
+      if {($horizontal && $x > $x0) || (!$horizontal && $y > $y0)} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+      continue
+    }
+
+    set twin [odb::dbInst_create $block [$inst getMaster] split_clock_$index]
+    set twin_net [odb::dbNet_create $block split_clock_net_$index]
+    $twin_net setSigType CLOCK
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm $output_name] connect $twin_net
+    foreach iterm $far {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $twin_net
+      $load setDoNotTouch $kept
+    }
+    puts [format "%s: %.3f ns at its loads, %d of %d loads to a twin" [$inst getName] $worst [llength $far] [llength $loads]]
+    incr index
+  }
+  puts "Clock nets split: $index"
+}
