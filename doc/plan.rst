@@ -165,10 +165,24 @@ shallow, because the receive window is given at the pin. port_clk serves
 the west band.
 
 The targets are a skew of 0.6 ns in each domain and an insertion delay of
-3.5 ns at most. At ss the sum of mux (0.5 to 0.6 ns), trunk to a far
-corner (1.2 to 1.7 ns), two branch levels (0.8 to 0.9 ns) and a clock
-gate (0.5 ns) is 3.0 to 3.7 ns, so the budget per stage is tried on the
-first floorplan before the outline is frozen.
+3.5 ns at most, and we aim at 3.2 ns. Each tree starts at its
+``clock_mux``, which stands beside the functional clock pin and drives
+one root inverter beside it. The tree below is built of clkinv_16 and
+clkinv_8 with a slew of 0.15 ns at the registers at ss, and each clock
+gate stands at the middle of its registers, with one inverter root of its
+own. A tree cell whose far loads see more than 0.4 ns on the estimates
+gets a twin on the same input for those loads, because such a net comes
+close to the 0.5 ns slew limit once routed. On the latest ring_clk path
+at ss the budget is mux 0.35 ns, root 0.3 ns, trunk and branch levels
+1.45 ns, clock gate 0.4 ns, the level below the gate 0.35 ns and the leaf
+0.2 ns, 3.1 ns in all.
+
+In shift mode scan_clk drives the ring_clk mux from its pin by the inner
+corner, and a clkbuf_16 beside the pin drives the hclk mux and one line
+of clkbuf_16 to each of the rx_clk and port_clk muxes, one for each 1,200
+um of the way. The lines add about 1.0 ns to rx_clk and 1.2 ns to
+port_clk, whose functional trees are about 2.0 ns deep, and the port's
+own edge adds 0.06 ns to ring_clk.
 
 The expected hold repairs are the tx outputs (the serializer needs 0.5
 ns of hold), the rx inputs, the ring_clk and hclk paths, and the macro

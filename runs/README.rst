@@ -27,6 +27,8 @@ freeze-outline 3   sign-off, four checks          n/a       n/a       n/a       
 signoff-freeze 1   SIGNOFF PASS, own miss         +1.212    0.00      +0.127     0         0      690,437 um2, 45.5% of the L
 clock-root         sign-off FAIL, electrical      +0.959    0.00      +0.127     0         0      692,067 um2, 45.5% of the L
 signoff-freeze 2   SIGNOFF PASS, own scripts      +1.167    0.00      +0.131     0         0      692,050 um2, 45.5% of the L
+clock-structure 1  sign-off FAIL, electrical      +1.201    0.00      +0.133     n/a       n/a    675,804 um2, 45.3% of the L
+clock-structure 2  sign-off, three checks         +1.283    0.00      +0.124     n/a       0      679,103 um2, 45.4% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the

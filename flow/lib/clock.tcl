@@ -413,7 +413,7 @@ proc split_clock_nets {domains limit} {
       continue
     }
 
-    # Loads on the side of the driver's wider spread go to the twin
+    # Loads past the cell along the net's longer side go to the twin
     lassign [inst_center $inst] x0 y0
     set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
     set ys [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 1}]
