@@ -32,6 +32,8 @@ bench-relock       sign-off, RTL checks only      n/a       n/a       n/a       
 eco-hold (1)       sign-off FAIL, slack           +1.146    0.00      -0.099     0         0      686,042 um2, 45.5% of the L
 eco-hold (2)       sign-off, four checks          +1.146    0.00      +0.010     0         0      686,993 um2, 45.5% of the L
 eco-hold (3)       final, GDS unchanged           +0.957    0.00      +0.046     0         0      692,050 um2, 45.5% of the L
+clock-structure 1  sign-off FAIL, electrical      +1.201    0.00      +0.133     n/a       n/a    675,804 um2, 45.3% of the L
+clock-structure 2  sign-off, three checks         +1.283    0.00      +0.124     n/a       0      679,103 um2, 45.4% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -44,8 +46,8 @@ In the routed runs, WNS and TNS come from extraction with the kit's max
 rules and hold from its min rules, worst over ss, tt and ff. route-pins
 (2) used the nominal rules for both. The first detailed route stopped
 with its violations at the pins, and its final report was read without
-wires, so its slack is left out. The last row is the one that the clock
-and hold-buffer targets were judged on (clock-insertion, hold-margin).
+wires, so its slack is left out. From clock-insertion on, the clock and
+hold-buffer targets are judged on each routed layout.
 
 lef-readback made no layout. It read the abstract of the signoff-freeze
 2 layout back in OpenROAD and compared its pins with the final DEF.
@@ -55,4 +57,6 @@ design, bench, mutants and coverage), so it has no layout figures.
 The eco-hold rows are a scratch build with hold_margin_ns at -0.1 ns,
 before and after the ECO stage, judged by sign-off's routing, antenna,
 slack and electrical checks, and then the normal flow with the stage,
-whose final layout is the same as that of signoff-freeze 2.
+whose final layout is the same as that of signoff-freeze 2. The
+clock-structure rows were judged by sign-off's slack, electrical and
+clocks checks alone.
