@@ -216,6 +216,25 @@ No sharing does better. A longest chain under 812 flops needs 12 chains
 for ring_clk, and the four left would give rx_clk two chains of 1,103. A
 load of the chains takes 812 scan_clk cycles, 40.6 us at 20 MHz.
 
+Flow
+----
+
+The layout is built by make in stages, each a script in
+flow/kayagum_sar/ that reads the database of the stage before and saves
+its own: floorplan, power grid, scan flops, global placement, chains,
+legalization, clock trees, repair, global and detailed routing, the ECO
+stage, and fill with the final views. A stage runs again only when the
+content of its inputs changes.
+
+The ECO stage works on the routed database. It extracts the layout with
+the kit's max rules for setup and min rules for hold, and times func and
+shift at ss, tt and ff. When nothing misses it passes the database on
+unchanged, which is the normal case. Otherwise it repairs setup at ss,
+hold at every corner with cells named hold_buffer_*, slew, capacitance,
+fanout and antennas, legalizes only new and changed cells, and routes
+again only the nets whose pins changed, in up to three rounds (run
+record eco-hold).
+
 RTL freeze
 ----------
 
