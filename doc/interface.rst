@@ -30,34 +30,34 @@ ring_rst_n                    in   1       ring_clk domain reset, active low
 hrst_n                        in   1       hclk domain reset, active low
 port_clk                      in   1       MAC clock, 62.5 MHz
 port_rst_n                    in   1       port_clk domain reset, active low
-s_axis_tdata                  in   64      packet data, byte 0 in bits 7:0           port_clk
-s_axis_tkeep                  in   8       byte enables                              port_clk
-s_axis_tlast                  in   1       last beat of a packet                     port_clk
-s_axis_tvalid                 in   1                                                 port_clk
-s_axis_tready                 out  1                                                 port_clk
-s_axis_tdest                  in   5       destination node                          port_clk
-s_axis_tuser                  in   2       class                                     port_clk
-m_axis_tdata                  out  64      packet data, byte 0 in bits 7:0           port_clk
-m_axis_tkeep                  out  8       byte enables                              port_clk
-m_axis_tlast                  out  1       last beat of a packet                     port_clk
-m_axis_tvalid                 out  1                                                 port_clk
-m_axis_tready                 in   1                                                 port_clk
-m_axis_tid                    out  5       source node                               port_clk
-m_axis_tuser                  out  3       bits 1:0 class, bit 2 packet cut          port_clk
-ahb_hsel                      in   1       AHB-Lite slave select                     hclk
-ahb_haddr                     in   12      byte address                              hclk
-ahb_htrans                    in   2                                                 hclk
-ahb_hwrite                    in   1                                                 hclk
-ahb_hsize                     in   3                                                 hclk
-ahb_hwdata                    in   32                                                hclk
-ahb_hready                    in   1                                                 hclk
-ahb_hreadyout                 out  1                                                 hclk
-ahb_hrdata                    out  32                                                hclk
-ahb_hresp                     out  1       0 OKAY, 1 ERROR                           hclk
+s_axis_tdata                  in   64      packet data, byte 0 in bits 7:0            port_clk
+s_axis_tkeep                  in   8       byte enables                               port_clk
+s_axis_tlast                  in   1       last beat of a packet                      port_clk
+s_axis_tvalid                 in   1                                                  port_clk
+s_axis_tready                 out  1                                                  port_clk
+s_axis_tdest                  in   5       destination node                           port_clk
+s_axis_tuser                  in   2       class                                      port_clk
+m_axis_tdata                  out  64      packet data, byte 0 in bits 7:0            port_clk
+m_axis_tkeep                  out  8       byte enables                               port_clk
+m_axis_tlast                  out  1       last beat of a packet                      port_clk
+m_axis_tvalid                 out  1                                                  port_clk
+m_axis_tready                 in   1                                                  port_clk
+m_axis_tid                    out  5       source node                                port_clk
+m_axis_tuser                  out  3       bits 1:0 class, bit 2 packet cut           port_clk
+ahb_hsel                      in   1       AHB-Lite slave select                      hclk
+ahb_haddr                     in   12      byte address                               hclk
+ahb_htrans                    in   2                                                  hclk
+ahb_hwrite                    in   1                                                  hclk
+ahb_hsize                     in   3                                                  hclk
+ahb_hwdata                    in   32                                                 hclk
+ahb_hready                    in   1                                                  hclk
+ahb_hreadyout                 out  1                                                  hclk
+ahb_hrdata                    out  32                                                 hclk
+ahb_hresp                     out  1       0 OKAY, 1 ERROR                            hclk
 scan_mode                     in   1       selects scan_clk onto all four trees
-scan_en                       in   1       scan shift enable                         scan_clk
-scan_in                       in   16      chain inputs                              scan_clk
-scan_out                      out  16      chain outputs                             scan_clk
+scan_en                       in   1       scan shift enable                          scan_clk
+scan_in                       in   16      chain inputs                               scan_clk
+scan_out                      out  16      chain outputs                              scan_clk
 ============================  ===  ======  =========================================  ========
 
 Slot and cell format
@@ -383,33 +383,33 @@ ring_clk registers while ring_rst_n is asserted get a two-cycle ERROR
 response. While hrst_n is asserted ``hreadyout`` is high and transfers
 have no effect.
 
-==========  ==============  ====  =======  =================================================
-Address     Name            Type  Reset    Fields
-==========  ==============  ====  =======  =================================================
-0x000       ID              RO    4B530001 fixed identifier
-0x004       CTRL            RW    0        bit 0 ENABLE, bit 1 MASTER
-0x008       NODE_ID         RW    0        bits 4:0
-0x00C       QUOTA           RW    4        bits 7:0, cells per token visit
-0x010       TOKEN_TIMEOUT   RW    4        bits 3:0, rotations
-0x014       SWEEP_INTERVAL  RW    256      bits 15:0, ring_clk cycles per sweep step
-0x018       STATUS          RO    0        bit 0 LOCKED, bit 1 TOKEN_SEEN, bits 7:4 FILL,
-                                           bits 31:16 ROTATION (slots, master only)
-0x100       CNT_HDR_CRC     RO    0        header CRC errors
-0x104       CNT_PAYLOAD_CRC RO    0        payload CRC errors
-0x108       CNT_UNCLAIMED   RO    0        cells emptied by the master's monitor
-0x10C       CNT_NO_BUFFER   RO    0        local cells dropped for lack of a buffer
-0x110       CNT_SEQ_BREAK   RO    0        sequence breaks
-0x114       CNT_STALE       RO    0        stale contexts freed
-0x118       CNT_CUT         RO    0        open packets cut by a first cell
-0x11C       CNT_TOKEN_DROP  RO    0        early tokens removed
-0x120       CNT_TOKEN_NEW   RO    0        tokens regenerated
-0x124       CNT_SLIP        RO    0        elastic slips
-0x128       CNT_IN_DROP     RO    0        s_axis packets dropped by port_rst_n
-0x12C       CNT_OUT_DROP    RO    0        m_axis packets dropped by a reset
-0x130       CNT_LOCAL       RO    0        local cells removed
-0x400+4d    SENT[d]         RO    0        cells inserted for destination d (0 to 31)
-0x500+4d    RETURNED[d]     RO    0        returned cells of destination d
-==========  ==============  ====  =======  =================================================
+==========  ===============  ====  ========  =================================================
+Address     Name             Type  Reset     Fields
+==========  ===============  ====  ========  =================================================
+0x000       ID               RO    4B530001  fixed identifier
+0x004       CTRL             RW    0         bit 0 ENABLE, bit 1 MASTER
+0x008       NODE_ID          RW    0         bits 4:0
+0x00C       QUOTA            RW    4         bits 7:0, cells per token visit
+0x010       TOKEN_TIMEOUT    RW    4         bits 3:0, rotations
+0x014       SWEEP_INTERVAL   RW    256       bits 15:0, ring_clk cycles per sweep step
+0x018       STATUS           RO    0         bit 0 LOCKED, bit 1 TOKEN_SEEN, bits 7:4 FILL,
+                                             bits 31:16 ROTATION (slots, master only)
+0x100       CNT_HDR_CRC      RO    0         header CRC errors
+0x104       CNT_PAYLOAD_CRC  RO    0         payload CRC errors
+0x108       CNT_UNCLAIMED    RO    0         cells emptied by the master's monitor
+0x10C       CNT_NO_BUFFER    RO    0         local cells dropped for lack of a buffer
+0x110       CNT_SEQ_BREAK    RO    0         sequence breaks
+0x114       CNT_STALE        RO    0         stale contexts freed
+0x118       CNT_CUT          RO    0         open packets cut by a first cell
+0x11C       CNT_TOKEN_DROP   RO    0         early tokens removed
+0x120       CNT_TOKEN_NEW    RO    0         tokens regenerated
+0x124       CNT_SLIP         RO    0         elastic slips
+0x128       CNT_IN_DROP      RO    0         s_axis packets dropped by port_rst_n
+0x12C       CNT_OUT_DROP     RO    0         m_axis packets dropped by a reset
+0x130       CNT_LOCAL        RO    0         local cells removed
+0x400+4d    SENT[d]          RO    0         cells inserted for destination d (0 to 31)
+0x500+4d    RETURNED[d]      RO    0         returned cells of destination d
+==========  ===============  ====  ========  =================================================
 
 STATUS and the counters are ring_clk registers. The counters count
 events, wrap at 2^32 and clear on ring_rst_n only. TOKEN_SEEN is set when

@@ -29,19 +29,19 @@ bench, coverage and mutants results belong to the newer RTL. The run took
    FAIL  mutants      73.333 % (at least 85), 22 of 30 caught
    ERROR record       runs/signoff.csv has no row for kayagum_sar
 
-============================  ===========  ===========
-Figure                        Value        Limit
-============================  ===========  ===========
-setup slack, func, ss         +1.162 ns    0
-hold slack, func, ff          +0.121 ns    0
-hold slack, shift, ff         +0.125 ns    0
-hold slack, func, tt / ss     +0.231 / +0.413 ns  0
-clock skew                    0.244 ns     0.6 ns
-clock latency                 3.142 ns     3.5 ns
-IR drop                       0.80%        3%
-power                         117.4 mW     (89.1 mW of it the ten macros at 5 mW assumed plus their pins)
-synthesized cells             31,801       70,000 ceiling
-============================  ===========  ===========
+=========================  ==================  ==============================================================
+Figure                     Value               Limit
+=========================  ==================  ==============================================================
+setup slack, func, ss      +1.162 ns           0
+hold slack, func, ff       +0.121 ns           0
+hold slack, shift, ff      +0.125 ns           0
+hold slack, func, tt / ss  +0.231 / +0.413 ns  0
+clock skew                 0.244 ns            0.6 ns
+clock latency              3.142 ns            3.5 ns
+IR drop                    0.80%               3%
+power                      117.4 mW            (89.1 mW of it the ten macros at 5 mW assumed plus their pins)
+synthesized cells          31,801              70,000 ceiling
+=========================  ==================  ==============================================================
 
 The structure and crossings failures were settings: the AHB inputs that
 the register map never reads (haddr[1:0], hsize, htrans[0],
