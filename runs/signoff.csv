@@ -2,16 +2,16 @@ name,figure,value
 kayagum_sar,bench_egress_bits_per_clock,64
 kayagum_sar,bench_ingress_bits_per_clock,64
 kayagum_sar,bench_transit_cycles,3
-kayagum_sar,cell_area_um2,692050
+kayagum_sar,cell_area_um2,679103
 kayagum_sar,core_area_um2,1.01691e+07
 kayagum_sar,die_area_um2,1.057e+07
-kayagum_sar,excepted_endpoints,13066
+kayagum_sar,excepted_endpoints,13074
 kayagum_sar,exceptions,25
-kayagum_sar,hold_slack_ns,0.131361
+kayagum_sar,hold_slack_ns,0.124004
 kayagum_sar,max_delays_ns,88.333
 kayagum_sar,period_ns,13.333
-kayagum_sar,power_mw,123.299
-kayagum_sar,setup_slack_ns,1.1671
+kayagum_sar,power_mw,122.319
+kayagum_sar,setup_slack_ns,1.28321
 kayagum_sar,synth_cells,31801
-kayagum_sar,timed_endpoints,61452
-kayagum_sar,wire_length_um,4.03905e+06
+kayagum_sar,timed_endpoints,61456
+kayagum_sar,wire_length_um,4.03074e+06
