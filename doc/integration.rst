@@ -4,25 +4,78 @@ Integration notes
 Kayagum-SAR is delivered as one hardened block, ``kayagum_sar``, to be
 placed twice on the line card's switch chip, once for each of the two
 counter-rotating rings. This page lists what the chip around it must
-provide and what it can rely on.
+provide and what it can rely on. The figures come from the release run
+(run record release-1.0), and every timing figure that passes through an
+SRAM rests on the macros' typical-only Liberty and is an estimate.
 
-Outline and pins
-----------------
+Outline
+-------
 
-The block is an L: its bounding box less the south-east quarter, which
-is left for the ring SerDes. The ring receive pins line the horizontal
-notch edge and the ring transmit pins the vertical notch edge, so the
-SerDes must sit in the notch, by the backplane pads. The clock and reset
-pins of ring_clk, hclk and scan_clk stand on the vertical notch edge by
-the inner corner. The packet port and its clock and reset are on the west
-edge between the two SRAM arrays, and AHB-Lite and the scan ports are on
-the north edge. Nothing of the block lies in the notch, so the chip may
-route and place there freely.
+The block is an L: a bounding box of 3,500 x 3,020 um less its
+south-east quarter of 1,750 x 1,510 um, which is left for the ring
+SerDes. The ring receive pins line the horizontal notch edge and the
+ring transmit pins the vertical notch edge, so the SerDes must sit in the
+notch, by the backplane pads. Nothing of the block lies in the notch, so
+the chip may place and route there freely.
 
-Signals use met1 to met4. The supply ring on met4 and met5 follows the L,
-and its segments are the block's VPWR and VGND pins. The chip's grid
-should join the ring on met5 along its length, because the block's IR
-drop is judged fed from the ring alone.
+Pins
+----
+
+Every signal pin is 1 um long, on met2 where it lies on a horizontal
+edge and on met3 where it lies on a vertical one. The pins on the notch
+edges stand 0.5 um inside the die. Buses run in index order, bit 0 first
+along the direction given.
+
+==================  ======  =====================================  ==================  ===========
+Edge                Layer   Pins, in order                         Span (um)           Pitch (um)
+==================  ======  =====================================  ==================  ===========
+West, x = 0         met3    s_axis_tdata, tdest, tkeep, tlast,     y 1,064 to 1,500    4.76 to
+                            tready, tuser, tvalid (upward)                             5.44
+West, x = 0         met3    port_clk, port_rst_n                   y 1,505 and 1,511   5.44
+West, x = 0         met3    m_axis_tdata, tid, tkeep, tlast,       y 1,516 to 1,957    4.76 to
+                            tready, tuser, tvalid (upward)                             5.44
+Notch vertical,     met3    tx_data[0] to [127], then tx_start     y 770 to 1,410      4.76 to
+x = 1,749                   (upward)                                                   5.44
+Notch vertical,     met3    scan_clk, ring_rst_n, ring_clk,        y 1,430 to 1,470    about 10
+x = 1,749                   hrst_n, hclk (upward, by the inner
+                            corner)
+Notch horizontal,   met2    rx_data[0] to [63], rx_clk, rx_rst_n,  x 2,290 to 3,460    8.74 or
+y = 1,511                   rx_start, rx_data[64] to [127]                             9.2
+                            (eastward)
+North, y = 3,020    met2    ahb_haddr, hrdata, hready,             x 1,587 to 2,941    15.64 or
+                            hreadyout, hresp, hsel, hsize,                             16.1
+                            htrans, hwdata, hwrite, scan_en
+                            (eastward)
+North, y = 3,020    met2    scan_in[0] to [15], scan_mode,         x 2,956 to 3,460    15.64 or
+                            scan_out[0] to [15] (eastward)                             16.1
+==================  ======  =====================================  ==================  ===========
+
+The three rx control pins stand in the middle of the receive bus, with
+36 um on either side of them, so that the rx_clk tree stays short. The
+exact positions are those of the DEF and LEF views.
+
+Supply
+------
+
+VPWR and VGND each form a ring 8 um wide just inside the die's edges,
+around the core, with 2 um between the two rings: met5 along the three
+horizontal edges and met4 along the three vertical ones. The ring segments are the block's supply
+pins, six for each net. Inside, the grid has met1 rails, met4 straps
+every 50 um and met5 straps every 60 um, and the met5 straps join the
+SRAMs' met4 rails. Signals stay on met1 to met4, so met5 over the block
+belongs to the block's grid.
+
+The block's IR drop is judged fed from the ring alone, with ideal supplies
+on the three met5 segments of each net. The chip's grid must therefore
+join at least those segments along their whole length, for example with
+met4 straps of the chip that end on them at a pitch no coarser than the
+block's own 50 um. Joining the met4 segments as well can only lower the
+drop. On the bench's workload the sign-off command gives the
+block 122.3 mW at tt in the release run, 89.1 mW of it in the ten SRAM
+macros (5 mW assumed for each, plus what their Liberty states). The
+static drop is 0.86% on VGND and 0.77% on VPWR, against 3%. The chip's
+own drop to the ring adds to these, and both figures are
+estimates because the SRAM power is assumed.
 
 Clocks
 ------
@@ -43,6 +96,37 @@ edges aligned at the block's pins within the clock uncertainty of the
 constraints. rx_clk and port_clk are asynchronous to ring_clk, and the
 block synchronizes every crossing itself.
 
+The chip's clock tree must balance each clock against the block's own
+insertion delay, from the clock pin to the registers and SRAM clock pins.
+The table gives the mean and the latest arrival in ns, from extraction
+with the kit's rules for each corner (max at ss, nominal at tt, min at
+ff). In shift mode every tree starts at scan_clk.
+
+==========  =====  ==============  ==============  ==============
+Clock       Mode   ss mean / max   tt mean / max   ff mean / max
+==========  =====  ==============  ==============  ==============
+ring_clk    func   2.953 / 3.097   1.671 / 1.742   1.152 / 1.205
+hclk        func   2.956 / 2.964   1.619 / 1.661   1.091 / 1.139
+rx_clk      func   1.980 / 2.030   1.103 / 1.129   0.754 / 0.774
+port_clk    func   1.869 / 1.907   1.040 / 1.079   0.710 / 0.750
+ring_clk    shift  3.016 / 3.160   1.705 / 1.777   1.174 / 1.227
+hclk        shift  2.233 / 2.242   1.243 / 1.285   0.847 / 0.895
+rx_clk      shift  2.963 / 3.013   1.661 / 1.687   1.129 / 1.149
+port_clk    shift  3.068 / 3.106   1.716 / 1.755   1.161 / 1.201
+==========  =====  ==============  ==============  ==============
+
+hclk carries a line of clkbuf_4 delay cells ahead of its clock mux (five
+in the release layout), so that its mean latency in func matches
+ring_clk's at every corner. They sit ahead of the mux, so hclk's tree is
+shorter in shift.
+
+The receive window (0.6 to 4.7 ns after rx_clk) is given at the pin, and
+the block repairs hold on the rx inputs against its own rx_clk tree. The
+transmit outputs hold tx_data for the serializer's 0.5 ns after ring_clk
+at the pin. Port budgets of the packet and AHB interfaces count from the
+mean clock arrival at the block's port registers, as the timing models
+in the hand-off views give them.
+
 Resets
 ------
 
@@ -58,7 +142,7 @@ synchronized inside the block on assertion and on release, so:
   of hclk after hrst_n rises.
 
 The interface specification, section Resets, gives what each reset does
-alone.
+alone. No port accepts a transfer while the logic behind it is in reset.
 
 Ring
 ----
@@ -69,42 +153,49 @@ ring_clk cycles from the elastic-buffer read to the transmit pins, and
 the elastic buffer holds 8 to 11 words after lock, so a ring of N nodes
 rotates in about N times (3 + 1 + 8 to 11) words plus the wires.
 
-The serializer samples tx_data with 0.5 ns of hold after ring_clk at the
-pin. The receive window is 0.6 to 4.7 ns after rx_clk at the pin.
-
 Scan
 ----
 
-With scan_mode high, scan_clk drives all four clock trees through the
-clock muxes at their roots, and the reset synchronizers are bypassed so
-that the tester owns the four reset pins, which must stay high during
-shift. scan_en selects the scan input of every flip-flop and opens every
-clock gate. There are 16 chains from scan_in[i] to scan_out[i], each
-inside one clock tree. Their lengths are written by the flow in
-build/flow/scan_chains.tsv, and the scan shift simulation checks them.
-Scan capture is not timed.
+Test takes three pins besides the chains. scan_mode high puts scan_clk
+on all four clock trees through the clock muxes at their roots and
+bypasses the reset synchronizers, so that the tester owns the four reset
+pins. scan_en high selects the scan input of every flip-flop and opens
+every clock gate. A load runs as follows:
 
-Hand-off views
---------------
+#. scan_clk low, scan_mode high, the four resets high.
+#. scan_en high, then 812 scan_clk cycles, the length of the longest
+   chain. scan_in is driven between 5 and 20 ns after each rising edge of
+   scan_clk, and scan_out is valid from 30 ns after a rising edge until
+   the next one.
+#. scan_en and scan_mode change only with scan_clk low, because their own
+   timing is not checked.
 
-``make views`` writes the GDS, LEF, Liberty at the three corners, the
-netlist, SPEF and the constraints of both modes under build/views/. The
-SRAM macros have typical Liberty only, so every timing figure of the
-block that passes through them is an estimate.
+There are 16 chains from scan_in[i] to scan_out[i], each inside one clock
+tree, never ending on a synchronizer's first stage.
 
-Each Liberty model is written in a session of its own with only its
-corner loaded, from the functional constraints without their driving
-cells, so the fast model carries the fast clock-to-output. The models
-cover the functional mode only, and they leave out the block's internal
-crossing bounds, which never reach a port. Their input hold figures
-include the clock trees' insertion (at ss up to about 1.2 ns on the AHB
-inputs), which the chip must meet at the pins.
+========  ==========  ================
+Chains    Domain      Flops per chain
+========  ==========  ================
+0 to 10   ring_clk    811 or 812
+11        hclk        78
+12 to 14  rx_clk      735
+15        port_clk    777
+========  ==========  ================
 
-The abstract's obstructions follow the L, but its SIZE is the bounding
-box, because LEF has no other outline. A chip-level placer therefore
-sees the notch as taken, so the SerDes is placed there by hand. The
-notch pins stand 0.5 um inside the die, and the obstructions stop at
-their outer ends.
+The flow writes each chain's flops in order to build/flow/scan_chains.tsv,
+and the scan shift simulation passes through every chain on the final
+netlist.
+
+What is not timed
+-----------------
+
+Scan capture is not a mode of the specification and is not signed off.
+With scan_en low and scan_mode high the functional paths run on scan_clk,
+and the paths between the four trees, which the functional constraints
+treat as crossings, are not timed. A capture cycle at a slow scan_clk
+and patterns that ignore the crossings are needed. The Liberty models
+cover the functional mode only, and the internal crossing bounds never
+reach a port.
 
 Known limitations
 -----------------
@@ -113,14 +204,29 @@ These were found by reading the RTL, and no bench run shows them.
 
 - port_rst_n that falls within about two cycles after a packet's first
   beat was taken on m_axis can reach the ring side before the start count
-  does. The packet then counts as not started and is sent again whole
-  after the reset. The MAC, which was reset with the port, receives it
-  once more.
+  does. The packet then counts as not started and is sent again whole on
+  m_axis after the reset. The MAC, which was reset with the port,
+  receives it once more.
 - CNT_OUT_DROP counts a reset that catches a packet open on m_axis, and
   holds the open flag for four ring_clk cycles so that a port-side reset
   that comes first is still seen. A packet that closed in those four
   cycles is therefore counted as dropped too, so the counter can read one
-  more than the packets that were cut.
+  more than the packets that were cut. Nothing else at the ports changes.
 - The AHB slave ignores transfers in the first two hclk cycles after hrst_n
-  rises (section Resets above), which an AHB master that starts at once
-  does not expect.
+  rises (section Resets above). A write there is lost and a read does not
+  return the register, which an AHB master that starts at once does not
+  expect.
+
+Hand-off views
+--------------
+
+``make views`` writes the routed database and its DEF, the GDS, the LEF
+abstract, Liberty at the three corners, the netlist, SPEF at the three
+corners, the constraints of both modes and the hold reports under
+build/views/. The Hand-off views document lists them, and the Hold timing
+document gives hold by class of path at each corner and mode.
+
+The abstract's SIZE is the bounding box, because LEF has no other
+outline. Its obstructions follow the L, and its OBS ends with the L on
+the OVERLAP layer, which a chip placer reads once its technology LEF
+defines that layer, so that the SerDes can go in the notch.
