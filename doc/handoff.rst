@@ -10,14 +10,12 @@ outline, pins, clocks and resets.
 Views
 -----
 
-The views below were made on the final layout of the flow at commit
-1b3f238, the layout of the last run in the signoff-freeze record. The
-copies of the database, DEF, GDS and netlist are that flow's own. The
-abstract, parasitics, timing models and constraints were written by
-``make views`` of 2026-12-22, 21:58 to 22:00 UTC, with the view script of
-commit 5ebf8c2, and the two hold reports by ``make hold-report`` of
-22:23 UTC, with the scripts of commit 18c8627. The release run will
-replace them all.
+The views below are those of the release run (run record release-1.0).
+``make signoff`` from a clean checkout of commit 3ffcf56 built the
+layout and then the views with the same commit's scripts. The views
+were written at 23:31 UTC on 2026-12-22 and the hold reports at 00:01
+UTC, after the sign-off command. The LEF read-back of the release run
+passed on them.
 
 ============================  ================================  ================  =========================
 File (build/views/)           Contents                          Corners, modes    Estimates

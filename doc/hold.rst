@@ -62,12 +62,11 @@ whatever final database the flow leaves.
 Hold slack
 ----------
 
-The tables below come from ``make hold-report`` of 2026-12-22 22:23 UTC
-on the final layout made by the flow at commit 1b3f238, the layout of
-the last run in the signoff-freeze record. The report scripts are those
-of commit 18c8627. These tables will be replaced by those of the release
-run. Endpoints are counted at ff. No class has a negative slack in any
-mode or corner, so the total negative slack is zero everywhere. The last
+The tables below come from ``make hold-report`` in the release run
+(run record release-1.0): the final layout that the flow made at commit
+3ffcf56 from a clean checkout, reported at 2026-12-23 00:01 UTC.
+Endpoints are counted at ff. No class has a negative slack in any mode
+or corner, so the total negative slack is zero everywhere. The last
 column counts endpoints with less than 0.1 ns of hold slack at ff (none
 at ss or tt). Rows marked (est.) rest on the SRAMs' typical-only Liberty
 and are estimates.
@@ -77,19 +76,19 @@ Functional mode:
 =========================  =========  ========  ========  ========  =========
 Class                      Endpoints  ss (ns)   tt (ns)   ff (ns)   Under 0.1
 =========================  =========  ========  ========  ========  =========
-ring_clk to hclk           18         +0.675    +0.345    +0.216    0
-hclk to ring_clk           35         +1.043    +0.396    +0.168    0
-into the SRAMs (est.)      516        +0.446    +0.186    +0.093    8
-out of the SRAMs (est.)    290        +7.325    +7.036    +6.929    0
-scan chains                11,988     +0.415    +0.168    +0.064    101
-rx inputs                  129        +0.610    +0.389    +0.391    0
-tx outputs                 129        +1.286    +0.356    +0.065    1
-AXI4-Stream                723        +0.756    +0.396    +0.254    0
-AHB                        90         +0.398    +0.144    +0.046    22
-inside ring_clk            14,297     +0.506    +0.230    +0.091    1
-inside hclk                78         +0.443    +0.242    +0.160    0
-inside rx_clk              2,118      +0.522    +0.269    +0.153    0
-inside port_clk            266        +0.514    +0.250    +0.150    0
+ring_clk to hclk           19         +0.620    +0.359    +0.235    0
+hclk to ring_clk           33         +1.137    +0.404    +0.157    0
+into the SRAMs (est.)      516        +0.641    +0.290    +0.159    0
+out of the SRAMs (est.)    290        +7.476    +7.149    +7.014    0
+scan chains                11,988     +0.297    +0.117    +0.055    147
+rx inputs                  129        +0.341    +0.289    +0.326    0
+tx outputs                 129        +1.436    +0.435    +0.093    1
+AXI4-Stream                723        +0.853    +0.452    +0.296    0
+AHB                        89         +0.523    +0.230    +0.090    1
+inside ring_clk            14,299     +0.423    +0.175    +0.076    11
+inside hclk                78         +0.416    +0.245    +0.155    0
+inside rx_clk              2,118      +0.513    +0.265    +0.152    0
+inside port_clk            266        +0.515    +0.253    +0.143    0
 =========================  =========  ========  ========  ========  =========
 
 Shift mode:
@@ -99,17 +98,17 @@ Class                      Endpoints  ss (ns)   tt (ns)   ff (ns)   Under 0.1
 =========================  =========  ========  ========  ========  =========
 ring_clk to hclk           0          excepted  excepted  excepted  0
 hclk to ring_clk           0          excepted  excepted  excepted  0
-into the SRAMs (est.)      516        +0.446    +0.186    +0.093    8
-out of the SRAMs (est.)    290        +25.621   +25.351   +25.252   0
-scan chains                12,004     +0.415    +0.168    +0.064    101
-rx inputs                  129        +2.564    +1.497    +1.161    0
-tx outputs                 129        +1.286    +0.356    +0.065    1
-AXI4-Stream                723        +0.756    +0.396    +0.254    0
-AHB                        108        +0.404    +0.147    +0.047    22
-inside ring_clk            9,869      +0.506    +0.230    +0.091    1
-inside hclk                4          +0.712    +0.309    +0.165    0
-inside rx_clk              2,091      +0.522    +0.269    +0.153    0
-inside port_clk            133        +0.733    +0.323    +0.176    0
+into the SRAMs (est.)      516        +0.641    +0.290    +0.159    0
+out of the SRAMs (est.)    290        +25.772   +25.464   +25.337   0
+scan chains                12,004     +0.297    +0.117    +0.055    147
+rx inputs                  129        +2.016    +1.229    +0.978    0
+tx outputs                 129        +1.436    +0.435    +0.093    1
+AXI4-Stream                723        +0.853    +0.452    +0.296    0
+AHB                        108        +0.596    +0.268    +0.115    0
+inside ring_clk            9,869      +0.423    +0.175    +0.076    11
+inside hclk                4          +0.726    +0.318    +0.173    0
+inside rx_clk              2,091      +0.513    +0.265    +0.152    0
+inside port_clk            133        +0.651    +0.278    +0.143    0
 =========================  =========  ========  ========  ========  =========
 
 In shift the four trees hang on scan_clk, and hold between them is
@@ -117,20 +116,22 @@ excepted because no shift data crosses from one tree to another. The
 trees below the clock muxes are the same in both modes, so the chains,
 SRAM inputs and in-domain paths have the same slack in both. An endpoint
 that has both in-domain paths and paths from another tree counts only
-in-domain in shift, which is why inside hclk falls from 78 endpoints to 4.
-The rx inputs gain 0.8 ns at ff and 2.0 ns at ss in shift, because there they count from
-the mean arrival of the rx tree, while in func the receive window is
-given against rx_clk at the pin. The SRAM read data comes after the
-falling edge, so the paths out of the SRAMs have half a period to spare.
+in-domain in shift, which is why inside hclk falls from 78 endpoints to
+4. The rx inputs gain 0.65 ns at ff and 1.7 ns at ss in shift, because
+there they count from the mean arrival of the rx tree, while in func the
+receive window is given against rx_clk at the pin. The SRAM read data
+comes after the falling edge, so the paths out of the SRAMs have half a
+period to spare.
 
-The report gives the worst path of every class. At ff in func the three
+The report gives the worst path of every class. At ff in func the
 tightest are:
 
 ::
 
-   AHB          +0.046  ahb_hwdata[10] -> u_ahb_regs.cfg_sweep_interval[10]/D
-   scan chains  +0.064  u_ras_egress.g_entry[2].stored[15]/Q -> u_ras_egress.u_beat_fifo.g_entry[4].stored[63]/SCD
-   tx outputs   +0.065  u_slot_access.tx_data[35]/Q -> tx_data[35]
+   scan chains      +0.055  u_slot_access.tx_data[51]/Q -> u_slot_access.hold_cell[358]/SCD
+   inside ring_clk  +0.076  u_ras_data0.rd_data[22]/Q -> u_ras_egress.g_slot[1].stored_low[22]/D
+   AHB              +0.090  ahb_hsel -> u_ahb_regs.error_first/D
+   tx outputs       +0.093  u_slot_access.tx_data[70]/Q -> tx_data[70]
 
 Hold buffers
 ------------
@@ -138,89 +139,84 @@ Hold buffers
 Each cell named hold_buffer_* is followed forward from its output,
 through any buffers and logic, to the endpoints that it reaches. It is
 counted in the class of the reached endpoint with the least hold slack
-over both modes and all three corners. The share is of the 692,050 um2
+over both modes and all three corners. The share is of the 679,103 um2
 of standard cells (fill, taps and macros left out).
 
 =========================  =======  ==========  =========  ===========================
 Class                      Buffers  Area (um2)  Share (%)  Least slack at
 =========================  =======  ==========  =========  ===========================
-rx inputs                  365      3,595       0.519      ff (359), tt (6), func
-scan chains                763      2,974       0.430      ff, both modes
-tx outputs                 287      2,487       0.359      ff, both modes
-inside ring_clk            6        28          0.004      ff
-inside hclk                3        13          0.002      ff, func
-into the SRAMs (est.)      3        11          0.002      ff, both modes
-AHB                        2        8           0.001      ff, both modes
+scan chains                674      2,749       0.405      ff, both modes
+rx inputs                  307      2,731       0.402      ff (300), tt (7), func
+tx outputs                 267      2,566       0.378      ff, both modes
+inside ring_clk            10       38          0.006      ff
+AHB                        2        8           0.001      ff, func
 inside port_clk            1        8           0.001      ff, func
+inside hclk                1        4           0.001      ff, func
 inside rx_clk              1        4           0.001      ff, func
-All hold buffers           1,431    9,126       1.32       budget 8%
+All hold buffers           1,263    8,107       1.19       budget 8%
 =========================  =======  ==========  =========  ===========================
 
-No hold buffer serves the crossings between ring_clk and hclk, the AXI4-Stream
-ports or the paths out of the SRAMs. No buffer reaches only endpoints
-without a hold check.
+No hold buffer serves the crossings between ring_clk and hclk, the SRAM
+pins, the AXI4-Stream ports or the paths out of the SRAMs. No buffer
+reaches only endpoints without a hold check.
 
 What drives the repairs
 -----------------------
 
 **rx inputs.** The receive window is given against rx_clk at the pin,
 0.6 ns minimum, so the capture register's whole insertion delay, less
-those 0.6 ns, has to be made up by delay on the data path. For
-rx_data[5] the register's clock arrives at 1.01 ns at ff and 2.37 ns at
-ss. Two delay cells (dlygate4sd3_1, about 0.35 ns at ff and 1.0 ns at ss)
-cover both corners. Because the cells scale with the tree, every corner
-needs about the same count, and the least slack that is left lands at ff
-(+0.391 ns). This is the largest class by area, at about 2.8 cells an
-input.
+those 0.6 ns, has to be made up by delay on the data path. The rx_clk
+tree reaches its registers at about 0.75 ns at ff and 2.0 ns at ss, and
+delay cells (dlygate4sd3_1, about 0.35 ns at ff and 1.0 ns at ss) cover
+both corners. Because the cells scale with the tree, every corner needs
+about the same count, and the least slack that is left lands at tt
+(+0.289 ns), with +0.326 ns at ff. This class took 2.4 cells an input.
 
 **Scan chains.** A chain link runs from one flop's Q to the next flop's
 SCD with no logic between, so at ff the clock-to-Q (about 0.21 ns) barely
 exceeds the skew between two leaves, the uncertainty and the library
 hold. Chains are stitched by location, so a link often joins flops
-behind different clock gates. The worst link at ff runs from
-u_ras_egress.g_entry[2] (clock at 1.24 ns) to u_beat_fifo.g_entry[4]
-(1.44 ns). The repair binds at ff, alike in both modes, and 101 links
-are still within 0.1 ns there.
+behind different clock gates. The repair binds at ff, alike in both
+modes, and 147 links are still within 0.1 ns there in this report.
 
 **tx outputs.** The serializer needs 0.5 ns of hold after ring_clk, and
 the output delay counts from the register nearest the mean ring_clk
-arrival. On tx_data[35] at ff the launching register is clocked 0.21 ns
-before that reference, so the path needs about 0.71 ns, and clock-to-Q
-and two buffers give 0.43 ns. One delay cell makes up the rest. Over all
-outputs that took 287 cells (2.2 an output), and the class binds at ff
-(+0.065 ns on tx_data[35]).
+arrival. A launching register clocked earlier than that reference needs
+the difference on top of the 0.5 ns, which clock-to-Q and the output
+buffers do not give, so delay cells make up the rest. Over all outputs
+that took 267 cells (2.1 an output), and the class binds at ff.
 
 **AHB.** The AHB inputs have a minimum input delay of zero against the
-mean hclk arrival. Only two buffers were needed, but this class holds the
-least slack of the block, +0.046 ns at ff, and 22 of its endpoints are
-within 0.1 ns.
+mean hclk arrival. Two buffers were needed, and the least slack is
++0.090 ns at ff on ahb_hsel.
 
 **SRAM inputs.** The macro clock pins hang on the register tree at the
-latency of the flops around them, so the address and data pins need
-little repair: three buffers, and +0.093 ns at ff on din0 of
-u_seg_data3. These figures are estimates, because the SRAM hold times
-come from the typical view at every corner.
+latency of the flops around them, so the address and data pins needed no
+repair, and keep +0.159 ns at ff on din0 of u_seg_link. These figures
+are estimates, because the SRAM hold times come from the typical view at
+every corner.
 
 **ring_clk and hclk.** hclk is built to the latency of ring_clk within
-0.3 ns, and the paths between them keep +0.168 ns at ff without a buffer.
+0.3 ns (0.06 ns in the release layout), and the paths between them keep
++0.157 ns at ff without a buffer.
 
 Comparison and open points
 --------------------------
 
-The flow's own final report, which loads the three corners in one
-session, gives the same worst hold per clock at ff (hclk +0.046 ns,
-ring_clk +0.064 ns). The signoff-freeze record lists +0.131 ns as the
-worst hold in func at ff, on u_seg_queues.g_queue[0].head_cell[1]/SCD.
-This report finds less on other pins: +0.064 ns on a scan data pin and
-+0.046 ns on an AHB input. OpenROAD, reading the final DEF with the same
-SPEF files and the ff Liberty, gave +0.065 ns and +0.046 ns on those two
-and +0.077 ns on the pin that sign-off names. The timers agree, so the
-gap lies in what the sign-off command does on its own (its extraction at
-least), which was not looked into here.
+The sign-off command's worst hold in the release run is +0.124 ns at ff
+in both modes, on the same scan link that this report puts at +0.055 ns
+(u_slot_access.tx_data[51] to hold_cell[358]/SCD), and its worst output
+hold is +0.271 ns on tx_data[70], where this report gives +0.093 ns. This
+report, which uses the place-and-route tool's timer on the flow's own
+extraction, is therefore the more pessimistic one here by about 0.07 ns
+on internal paths. On the layout of the signoff-freeze record, OpenROAD
+reading the final DEF with the same SPEF files and the ff Liberty agreed
+with this report's timer within 1 ps on internal paths, so the gap lies
+in what the sign-off command does on its own (its extraction at least),
+which was not looked into further.
 
-On tx_data[35] OpenROAD gave +0.238 ns where the place-and-route tool's
-timer gives +0.065 ns. Both count the output delay from the register
-nearest the mean ring_clk arrival, but they pick different registers
-(1.22 ns and 1.44 ns of latency at ff, about 0.11 ns either side of the
-mean of 1.33 ns). The port hold figures here therefore carry about
-0.1 ns of uncertainty in either direction, and the lower one is shown.
+On the tx outputs the timers differ more. Both count the output delay
+from the register nearest the mean ring_clk arrival, but they can pick
+different registers, about 0.1 ns apart in latency at ff. The port hold
+figures here therefore carry about 0.1 ns of uncertainty in either
+direction, and the lower one is shown.
