@@ -34,6 +34,8 @@ eco-hold (2)       sign-off, four checks          +1.146    0.00      +0.010    
 eco-hold (3)       final, GDS unchanged           +0.957    0.00      +0.046     0         0      692,050 um2, 45.5% of the L
 clock-structure 1  sign-off FAIL, electrical      +1.201    0.00      +0.133     n/a       n/a    675,804 um2, 45.3% of the L
 clock-structure 2  sign-off, three checks         +1.283    0.00      +0.124     n/a       0      679,103 um2, 45.4% of the L
+release-1.0 (1)    SIGNOFF PASS, own scripts      +1.283    0.00      +0.124     0         0      679,103 um2, 45.4% of the L
+release-1.0 (2)    SIGNOFF PASS, --release        +1.283    0.00      +0.124     0         0      679,103 um2, 45.4% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -59,4 +61,6 @@ before and after the ECO stage, judged by sign-off's routing, antenna,
 slack and electrical checks, and then the normal flow with the stage,
 whose final layout is the same as that of signoff-freeze 2. The
 clock-structure rows were judged by sign-off's slack, electrical and
-clocks checks alone.
+clocks checks alone. release-1.0 (1) is ``make signoff`` from a clean
+checkout of 3ffcf56, whose chain list the scan-balance record reads, and
+release-1.0 (2) the release run of the sign-off command on its build.
