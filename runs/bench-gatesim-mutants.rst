@@ -6,7 +6,7 @@ Gate-level runs
 
 Sign-off runs every bench run on the synthesized and the final netlist
 from three random start states and from all ones. All of them failed in
-the snapshot run (runs/signoff-snapshot.rst), with STATUS reading
+the snapshot run (run record signoff-snapshot), with STATUS reading
 TOKEN_SEEN after ring_rst_n or CNT_HDR_CRC reading 1. The design was not
 at fault. For the first two ring_clk edges, before the reset synchronizer
 acts, the transmit pins show the flops' start state, and the bench's ring

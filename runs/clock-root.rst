@@ -1,7 +1,7 @@
 clock-root: ring_clk's insertion in shift mode, and the mux's edge
 ===================================================================
 
-The first SIGNOFF PASS (runs/signoff-freeze.rst, first run) left one of
+The first SIGNOFF PASS (run record signoff-freeze, first run) left one of
 our own targets missed: ring_clk reached 3.532 ns in shift mode at ss.
 Shift mode added 0.136 ns to the func figure, all of it ahead of the
 tree:
@@ -45,4 +45,4 @@ The margin on insertion in shift mode is 31 ps, which is thin: a change
 of placement moved it by up to 0.17 ns between layouts of this session.
 The trial of the root buffer passed sign-off's electrical, slack (setup
 +1.167 ns, hold +0.131 ns) and clocks checks; the full run follows in
-runs/signoff-freeze.rst.
+the run record signoff-freeze.

@@ -2,7 +2,7 @@ clock-structure: where the insertion delay goes, and ring_clk from 3.47 to 3.16 
 ==================================================================================
 
 ring_clk met the specification's 3.5 ns insertion limit at ss with 31 ps
-to spare in shift mode (runs/clock-root.rst), and rx_clk was at 3.37 ns
+to spare in shift mode (run record clock-root), and rx_clk was at 3.37 ns
 in shift although its tree is meant to be shallow. We set our own aim at
 3.2 ns for every domain in both modes, and first traced where the time
 goes.

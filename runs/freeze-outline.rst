@@ -35,7 +35,7 @@ Run 2: the frozen outline
 
 With the RTL settled, the floorplan takes the legalized cell area of run 1
 without taps, 633,800 um2, in place of the plan's 500,000 um2. That gives
-3,500 x 3,020 um and 44.8% of the L after legalization (doc/plan.rst,
+3,500 x 3,020 um and 44.8% of the L after legalization (implementation plan,
 section RTL freeze). The full sign-off of this layout, with the bench
 changes of that time in the working tree, gave:
 

@@ -9,7 +9,7 @@ scripts. Each run's sign-off took about 25 to 30 minutes, most of it DRC.
 Flow          Sign-off                  Own scripts                       Record
 ============  ========================  ================================  ==========================
 3248d32       SIGNOFF PASS, 29 checks   clock targets failed (3.532 ns)   this file, first run
-6672c66       FAIL: electrical          all passed                        runs/clock-root.rst
+6672c66       FAIL: electrical          all passed                        run record clock-root
 1b3f238       SIGNOFF PASS, 29 checks   all passed                        this file, last run
 ============  ========================  ================================  ==========================
 
@@ -94,5 +94,5 @@ First run
 
 On the flow of commit 3248d32 the sign-off command also passed all 29
 checks (setup +1.212 ns, hold +0.127 ns), but our clock script failed:
-ring_clk's insertion in shift mode at ss was 3.532 ns. runs/clock-root.rst
-gives the cause and the two fixes that followed.
+ring_clk's insertion in shift mode at ss was 3.532 ns. The run record
+clock-root gives the cause and the two fixes that followed.
