@@ -23,13 +23,7 @@ proc load_scenes {name} {
         -liberty [concat $::kit/sky130_fd_sc_hd/lib/$library.lib $::sram_liberty_files]
     }
   }
-
-  set_dont_use $::dont_use_cells
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
-  run_hook parasitics
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+  set_layout_rules
 }
 
 # Setup on the kit's max rules and hold on its min rules, at every corner

@@ -50,6 +50,11 @@ proc save_stage {name} {
 
 proc read_constraints {} {
   read_sdc $::env(FUNC_SDC)
+  set_layout_rules
+}
+
+# Cells, wire values, layers and padding, after the constraints
+proc set_layout_rules {} {
   set_dont_use $::dont_use_cells
   set_wire_rc -signal -layer met2
   set_wire_rc -clock -layer met3
