@@ -17,6 +17,12 @@ Two runs make it.
    3ffcf56 only in runs/signoff.csv and in documents, so no input of the
    flow or of the checks changed.
 
+Commit eca375c, after the release, moved five lines that the ECO stage
+repeated into one proc of the flow. Its flow built a final DEF and
+netlist byte for byte equal to those of the release run, so the release
+figures hold for it too. A fresh-clone run of .ci/run on eca375c passed
+15 of 15 steps in about six minutes.
+
 The lock check had no locked copy to compare against beside the first
 clone and was not applicable there. The release run compared it and
 passed.
