@@ -323,14 +323,27 @@ Resets
 Each domain's reset is synchronized to its clock on assertion and on
 release, so registers of one domain change only on its clock edge. The
 synchronizers have two stages, so the logic behind a reset pin enters and
-leaves reset on the second edge of its clock after the pin changes. For
-the AHB slave this means that it samples address phases from the third
-rising edge of hclk after hrst_n rises. A transfer sampled earlier meets
-the slave still in reset and has no effect, as during reset, so the
-master must wait for that edge. Both
-sides of each crossing are reset while either domain is in reset. The
-clocks must run while their resets are asserted, and each reset must be
-held for at least four cycles of the slower clock that it reaches.
+leaves reset on the second edge of its clock after the pin changes. Both
+sides of each crossing are reset while either domain is in reset, except
+the count of packets started and ended on m_axis, which only ring_rst_n
+clears (see port_rst_n below). The clocks must run while their resets
+are asserted, and each reset must be held for at least four cycles of
+the slower clock that it reaches.
+
+hrst_n is the exception to the synchronized release. As AHB requires of
+HRESETn, it may fall at any time but must rise synchronously to hclk,
+within the AHB input budget. The AHB slave's address and data phase
+registers take the pin directly, so the slave samples an address phase
+at every hclk edge after hrst_n rises, the first one included. An OKAY
+transfer whose address phase comes before the logic behind the slave is
+out of reset waits with ``hreadyout`` low: two cycles when it was
+sampled at the first edge after hrst_n rose, one at the second edge,
+none from the third. It then completes with OKAY, with the write done
+or the register read. A read returns the register as it was at the
+address phase, which for a configuration register is its reset value.
+While hrst_n is low ``hreadyout`` is high, ``hresp`` is OKAY and no
+transfer acts. (Release 1.0 ignored transfers sampled at the first two
+edges, so a write there was lost.)
 
 =============  ==================================================================
 Reset alone    Effect
@@ -349,16 +362,29 @@ rx_rst_n       The receive register and both sides of the elastic buffer. The
                words, so a cell in it fails its payload CRC where it is
                removed (here, if it is local) and is counted there.
 port_rst_n     Both FIFOs, the s_axis and m_axis registers. A packet that was
-               entering is dropped and counted, and the rest of a packet that
-               was leaving is dropped and counted. Complete packets that had
-               not started wait in the ready list and leave after the reset.
+               entering is dropped and counted. A packet whose first beat
+               m_axis took before the reset is never sent again. Its rest is
+               dropped, its cells are freed and it is counted once in
+               CNT_OUT_DROP, unless its last beat was taken too. Complete
+               packets that had not started wait in the ready list and leave
+               whole after the reset, in order per source. (Release 1.0 sent
+               a packet again whole when its first beat was taken in about
+               the last two port_clk cycles before the reset.)
 =============  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is low while either port_rst_n or ring_rst_n is
 asserted, and for two port_clk cycles after both are released; no packet
 starts on m_axis while either is asserted; AHB accesses to ring_clk
-registers end in ERROR while ring_rst_n is asserted.
+registers end in ERROR while ring_rst_n is asserted and until the second
+hclk edge after it rises; AHB transfers wait with ``hreadyout`` low
+after hrst_n as described above.
+
+A port reset takes effect on the ring side in this order. The ring side
+sees the FIFO reset, lets the port side's start count and end toggle
+settle for three ring_clk cycles after it sees the port side's FIFO in
+reset, then drains and frees the cells of every packet that had started,
+and takes the cells of every other packet again from their first.
 
 When ring_rst_n alone cuts a packet that the MAC was sending on s_axis,
 the rest of that packet is taken once both resets are released and
@@ -375,8 +401,9 @@ MAC is reset with it.
 Registers
 ---------
 
-The slave has zero wait states. A read returns data from an hclk register
-loaded at the end of the address phase. Every access acts on the whole
+The slave has zero wait states, except after hrst_n (section Resets). A
+read returns data from an hclk register loaded at the end of the address
+phase. Every access acts on the whole
 32-bit register at ``haddr[11:2]``, whatever ``hsize`` says. Writes to
 read-only registers are ignored. Unmapped addresses and accesses to
 ring_clk registers while ring_rst_n is asserted get a two-cycle ERROR
@@ -405,12 +432,19 @@ Address     Name             Type  Reset     Fields
 0x120       CNT_TOKEN_NEW    RO    0         tokens regenerated
 0x124       CNT_SLIP         RO    0         elastic slips
 0x128       CNT_IN_DROP      RO    0         s_axis packets dropped by port_rst_n
-0x12C       CNT_OUT_DROP     RO    0         m_axis packets dropped by a reset
+0x12C       CNT_OUT_DROP     RO    0         m_axis packets cut by port_rst_n
 0x130       CNT_LOCAL        RO    0         local cells removed
 0x400+4d    SENT[d]          RO    0         cells inserted for destination d (0 to 31)
 0x500+4d    RETURNED[d]      RO    0         returned cells of destination d
 ==========  ===============  ====  ========  =================================================
 
 STATUS and the counters are ring_clk registers. The counters count
-events, wrap at 2^32 and clear on ring_rst_n only. TOKEN_SEEN is set when
+events, wrap at 2^32 and clear on ring_rst_n only. CNT_OUT_DROP counts
+exactly the packets that port_rst_n cut on m_axis, after their first
+beat and before their last beat was taken. A packet whose last beat was
+taken before the reset is not counted, however close to it. A packet
+that ring_rst_n cuts is closed on m_axis as described in section Resets
+and not counted, because the reset clears the counter. (Release 1.0
+could count a packet that had closed in the four ring_clk cycles before
+the reset.) TOKEN_SEEN is set when
 a token has passed the node since ring_rst_n.

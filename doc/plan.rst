@@ -258,3 +258,119 @@ The figures come from the flow runs of record freeze-outline in runs/.
 The floorplan takes the legalized cell area from the setting
 cell_area_um2, so a later netlist that moves the legalized utilization
 out of the 40% to 50% band fails the floorplan check in CI.
+
+Release 1.1
+-----------
+
+Release 1.0 is signed off and its layout is fixed. Release 1.1 fixes three
+reset cases as a functional ECO on that layout. The frozen RTL, bench,
+constraints and scripts stay as they are, eco/ holds the changes as
+patches and a script, and make builds the patched copy and its layout
+under build/eco/. The behaviour is given in the interface specification
+(sections Resets and Registers). The changes are kept to the registers
+that each fix needs, because the input logic of every changed register
+is copied into the routed database.
+
+A packet cut by port_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 the port side's count of packets started on m_axis was cleared by
+port_rst_n. A packet whose first beat was taken in about the last two
+port_clk cycles before the reset could be cleared from the count before
+the ring side saw it, so its cells were kept and the packet was sent
+again whole after the reset. CNT_OUT_DROP counted a FIFO reset while the
+synchronized ``port_open`` flag, held for four cycles, was set, so a
+packet that had just closed could be counted too.
+
+In 1.1 the ring side learns of every start and every end before it
+decides what to keep.
+
+=====================  ========  ======================  ================================================
+Register               Clock     Reset                   Change
+=====================  ========  ======================  ================================================
+start_count,           port_clk  ring_rst_n only, new    Kept through port_rst_n. Counts a start only
+start_gray                       reset_sync on port_clk  for a beat loaded since the last FIFO reset.
+end_toggle (new)       port_clk  the same                Toggles when the last beat of a packet is
+                                                         taken, under the same condition.
+offer_current (new)    port_clk  FIFO read side          Set when the m_axis register loads from the
+                                                         FIFO, cleared by the FIFO's reset and by the
+                                                         closing beat of a cut packet.
+start sync cells,      ring_clk  ring_rst_n only         Were cleared with the FIFO. started_count now
+start_seen                                               follows the port side in every cycle.
+end and quiet sync     ring_clk  ring_rst_n only         Two-stage sync_cells of end_toggle and of the
+cells (new)                                              FIFO read side's live flag.
+settle_count (new)     ring_clk  ring_rst_n only         Counts three ring_clk cycles from the first
+                                                         cycle that shows the port side's FIFO in reset.
+cut_parity (new)       ring_clk  ring_rst_n only         Toggles for each packet counted as cut.
+=====================  ========  ======================  ================================================
+
+After a FIFO reset the ring side still drains the cells of packets that
+had started and frees them, and the rewind still replays every packet
+that had not started. The rewind now also waits for settle_count to
+reach three. The port side stops starting packets when its FIFO side
+enters reset, no later than the edge at which its live flag clears. The
+start count, the end toggle and the live flag each cross through two
+stages under the 13.333 ns bound of the crossing constraints, so three
+more cycles cover a skew of one cycle between the synchronizers. A port
+reset lasts at least four port_clk cycles, longer than the live flag's
+two synchronizer stages, so the flag is always seen low while the rewind
+is pending.
+
+A packet is open when the parity of started_count differs from that of
+the synchronized end toggle and cut_parity together. The rewind counts
+it once in CNT_OUT_DROP and toggles cut_parity, so a later rewind of the
+same reset does not count it again. The busy hold register, its
+synchronizer and the edge detector of 1.0 go away.
+
+A port reset now takes about six ring_clk cycles more before the
+rewind. Nothing changes in normal operation or under ring_rst_n, which
+clears both counts, on the port side through its own reset_sync.
+
+AHB transfers after hrst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 every register of the slave was reset through reset_sync, so an
+address phase sampled at the first or second hclk edge after hrst_n rose
+met the slave in reset and was ignored.
+
+In 1.1 the address and data phase registers take the hrst_n pin itself
+as their reset. AHB asserts HRESETn asynchronously and releases it
+synchronously to HCLK, so the release is timed as an AHB input against
+hclk (13.3 ns at most, 0 ns at least), and these registers sample the
+first address phase after it. The configuration registers and the rest
+of the hclk domain keep the synchronized reset.
+
+=====================  ============  =====================================================
+Register               Reset         Change
+=====================  ============  =====================================================
+write_* (five),        hrst_n pin    Hold their value while the data phase waits.
+error_first,
+error_second
+read_data              hrst_n pin    Loaded in the address phase as before.
+okay_open (new)        hrst_n pin    An OKAY transfer is in its data phase.
+logic_live (new)       synchronized  Set on the first edge after the synchronized reset
+                       reset         releases.
+=====================  ============  =====================================================
+
+``hreadyout`` is low while okay_open is set and logic_live is not, and
+in the first cycle of an ERROR response as before. A transfer sampled at
+the first edge after hrst_n rises therefore waits two cycles, one
+sampled at the second edge waits one, and one at the third edge waits
+none. A read returns the register as loaded in its address phase, which
+for a configuration register is its reset value. A write lands at the
+end of its data phase, when the configuration registers are out of
+reset. While hrst_n is low these registers are all clear, so
+``hreadyout`` is high and nothing acts.
+
+In functional mode the reset inputs keep their 13.333 ns bound, except
+hrst_n, which gets the AHB input budget. In shift mode the four resets
+stay as in 1.0. The pin now reaches about 40 reset pins directly, and at
+the fast corner their removal checks need about 3 ns of delay, as the
+other AHB inputs do.
+
+Assertions
+~~~~~~~~~~
+
+The RTL's assertions are guarded so that they stay quiet until their
+module's reset has been seen asserted, because a synchronizer that
+starts at 1 from a random state releases a module that was never reset.
