@@ -14,7 +14,7 @@ libs=(
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level below
-work=$(realpath -m build/eq)
+work=$(realpath -m "${EQUIV_WORK:-build/eq}")
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "equiv: $netlist against the RTL, in $work"

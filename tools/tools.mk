@@ -28,12 +28,18 @@ synth: $(SYNTH_NETLIST)
 $(eval $(call signature_of,synth,tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) constraints/environment.sdc constraints/chains.tcl))
 
 $(SYNTH_NETLIST): $(call signature,synth)
-	@mkdir -p $(SYNTH_DIR)
-	@echo "synth: NUM_DEST=$(NUM_DEST), log in $(SYNTH_DIR)/synth.log"
-	@SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" NUM_DEST=$(NUM_DEST) THREADS=$(THREADS) \
-	  SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	@tools/cell_summary.sh $(SYNTH_DIR)/synth.log | tee $(SYNTH_DIR)/summary.txt
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES),$(SYNTH_SDC))
+
+# Synthesis of a set of RTL files into OUT/kayagum_sar.v, as a recipe:
+# $(call synthesize,OUT,RTL_FILES,SDC)
+define synthesize
+	@mkdir -p $(1)
+	@echo "synth: NUM_DEST=$(NUM_DEST), log in $(1)/synth.log"
+	@SYNTH_OUT=$(1) RTL_FILES="$(2)" NUM_DEST=$(NUM_DEST) THREADS=$(THREADS) \
+	  SYNTH_SDC=$(3) gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; rm -f $@; exit 1; }
+	@tools/cell_summary.sh $(1)/synth.log | tee $(1)/summary.txt
+endef
 
 # Equivalence of the last netlist of the CI flow: the placed netlist once the
 # flow has written it for this synthesis, else the synthesized one
@@ -44,3 +50,9 @@ equiv: $(SYNTH_NETLIST)
 	@netlist=$(SYNTH_NETLIST); \
 	if [ -f $(PLACED_NETLIST) ] && [ $(PLACED_NETLIST) -nt $(SYNTH_NETLIST) ]; then netlist=$(PLACED_NETLIST); fi; \
 	RTL_FILES="$(RTL_FILES)" NUM_DEST=$(NUM_DEST) tools/equiv.sh $$netlist $(SYNTH_DIR)/stages
+
+# Equivalence of a netlist with a set of RTL files, as a recipe:
+# $(call prove_equal,NETLIST,STAGES_DIR,RTL_FILES,WORK_DIR)
+define prove_equal
+	@RTL_FILES="$(3)" NUM_DEST=$(NUM_DEST) EQUIV_WORK=$(4) tools/equiv.sh $(1) $(2)
+endef
