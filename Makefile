@@ -56,6 +56,7 @@ include tb/tb.mk
 include model/model.mk
 -include flow/flow.mk
 -include flow/views.mk
+include eco/eco.mk
 
 # Sign-off command runs, each in its own folder
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

@@ -1,0 +1,67 @@
+# Release 1.1, an ECO on release 1.0's routed layout. The frozen sources
+# are copied to build/eco/ and the patches of this folder applied there.
+# The copy is simulated, synthesized and proved, and the layout script of
+# this folder puts its changes into release 1.0's final database.
+
+ECO_BUILD := $(BUILD)/eco
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch eco/bench.patch
+ECO_SOURCES := design.json $(sort $(shell find rtl tb model constraints tests -type f))
+ECO_CONFIG := signoff/kayagum_sar_eco1.toml
+ECO_DESIGN := $(ECO_BUILD)/design.json
+
+# The copy's RTL, in the order of its design.json
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+
+.PHONY: eco-copy eco-sim eco-synth eco-equiv eco-bench eco-early
+
+# Copy and patches
+# design.json names its files from the project's root, so the copy's
+# design.json gets the copy's folder in front of each of them
+eco-copy: $(ECO_DESIGN)
+
+$(eval $(call signature_of,eco_copy,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk))
+$(ECO_DESIGN): $(call signature,eco_copy)
+	@echo "eco: copy of the frozen sources with $(ECO_PATCHES) in $(ECO_BUILD)"
+	@rm -rf $(addprefix $(ECO_BUILD)/,rtl tb model constraints tests design.json)
+	@mkdir -p $(ECO_BUILD)
+	@cp -r rtl tb model constraints tests $(ECO_BUILD)/
+	@cp design.json $(ECO_BUILD)/design.frozen.json
+	@cp design.json $(ECO_BUILD)/design.patched.json
+	@for patch in $(ECO_PATCHES); do \
+	  sed 's|^\([-+][-+][-+] [ab]/\)design\.json|\1design.patched.json|' $$patch \
+	    | patch -p1 -s -d $(ECO_BUILD) --no-backup-if-mismatch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 eco/copy_design.py $(ECO_BUILD)/design.patched.json $(ECO_BUILD) > $@.new
+	@mv $@.new $@
+
+# Bench runs on the patched RTL, in the copy's folder with the copy's
+# bench fragment
+eco-sim: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory -C $(ECO_BUILD) -f tb/tb.mk sim \
+	  RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+
+# Synthesis with the frozen script and settings, and the proof against the
+# patched RTL
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/kayagum_sar.v
+ECO_FUNC_SDC := $(ECO_BUILD)/constraints/func.sdc
+ECO_SHIFT_SDC := $(ECO_BUILD)/constraints/shift.sdc
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(eval $(call signature_of,eco_synth,$(ECO_DESIGN) tools/synth.tcl))
+$(ECO_SYNTH_NETLIST): $(call signature,eco_synth)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(ECO_FUNC_SDC))
+
+eco-equiv: $(ECO_SYNTH_NETLIST)
+	$(call prove_equal,$(ECO_SYNTH_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_BUILD)/eq)
+
+# The sign-off command on the patched copy: the bench, mutants and coverage,
+# and the early check of its synthesized netlist
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-eco1-bench
+
+eco-early: $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_CONFIG) --early $(ECO_SYNTH_NETLIST) --out $(BUILD)/signoff-eco1-early
+
+-include eco/layout.mk
