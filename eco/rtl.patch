@@ -1,5 +1,5 @@
 diff --git a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
-index fe44c5c..d9cc81c 100644
+index fe44c5c..a5a1752 100644
 --- a/rtl/ahb_regs.sv
 +++ b/rtl/ahb_regs.sv
 @@ -4,9 +4,13 @@
@@ -16,13 +16,13 @@ index fe44c5c..d9cc81c 100644
    input  logic        ring_rst_n,
    input  logic        scan_en,
  
-@@ -42,6 +46,19 @@ module ahb_regs (
+@@ -42,6 +46,18 @@ module ahb_regs (
    input  logic [31:0] cnt_data
  );
  
-+  // Checks wait for a reset of this module. A two-state start can set the
-+  // reset synchronizer to 1 while the pin is still low.
-+`ifndef SYNTHESIS
++  // Checks wait for a reset of this module, because a two-state start can
++  // set the reset synchronizer to 1 while the pin is still low. Synthesis
++  // drops the flag, which nothing else reads.
 +  bit reset_seen;
 +
 +  initial
@@ -31,12 +31,11 @@ index fe44c5c..d9cc81c 100644
 +  always @(posedge clk)
 +    if (rst_n == 1'b0)
 +      reset_seen <= 1'b1;
-+`endif
 +
    localparam logic [31:0] ID_VALUE = 32'h4B53_0001;
  
    // Word addresses, haddr[11:2]
-@@ -85,6 +102,8 @@ module ahb_regs (
+@@ -85,6 +101,8 @@ module ahb_regs (
    assign hit_counter = hit_event | hit_sent | hit_returned;
    assign hit_ring = hit_status | hit_counter;
  
@@ -45,7 +44,7 @@ index fe44c5c..d9cc81c 100644
    assign error_request = !(hit_id || hit_config || hit_ring) || (hit_ring && !ring_rst_n);
  
    // Counter index: 0x400 SENT, 0x500 RETURNED, 0x100 events
-@@ -98,9 +117,19 @@ module ahb_regs (
+@@ -98,9 +116,19 @@ module ahb_regs (
    logic write_sweep_interval;
    logic error_first;
    logic error_second;
@@ -67,7 +66,7 @@ index fe44c5c..d9cc81c 100644
        write_ctrl <= 1'b0;
        write_node_id <= 1'b0;
        write_quota <= 1'b0;
-@@ -108,7 +137,8 @@ module ahb_regs (
+@@ -108,7 +136,8 @@ module ahb_regs (
        write_sweep_interval <= 1'b0;
        error_first <= 1'b0;
        error_second <= 1'b0;
@@ -77,7 +76,7 @@ index fe44c5c..d9cc81c 100644
        write_ctrl <= take && ahb_hwrite && word_addr == ADDR_CTRL;
        write_node_id <= take && ahb_hwrite && word_addr == ADDR_NODE_ID;
        write_quota <= take && ahb_hwrite && word_addr == ADDR_QUOTA;
-@@ -116,10 +146,11 @@ module ahb_regs (
+@@ -116,10 +145,11 @@ module ahb_regs (
        write_sweep_interval <= take && ahb_hwrite && word_addr == ADDR_SWEEP_INTERVAL;
        error_first <= take && error_request;
        error_second <= error_first;
@@ -90,7 +89,7 @@ index fe44c5c..d9cc81c 100644
    assign ahb_hresp = error_first | error_second;
  
    // Configuration values after this edge
-@@ -204,8 +235,8 @@ module ahb_regs (
+@@ -204,8 +234,8 @@ module ahb_regs (
      .gated_clk  (read_clk)
    );
  
@@ -101,7 +100,7 @@ index fe44c5c..d9cc81c 100644
        read_data <= 32'd0;
      else
        read_data <= read_value;
-@@ -214,7 +245,7 @@ module ahb_regs (
+@@ -214,7 +244,7 @@ module ahb_regs (
    assign ahb_hrdata = read_data;
  
    // Invariants
@@ -159,16 +158,16 @@ index 66048f8..6180674 100644
 +
  endmodule
 diff --git a/rtl/insert_stage.sv b/rtl/insert_stage.sv
-index aff57b0..385db52 100644
+index aff57b0..662e36d 100644
 --- a/rtl/insert_stage.sv
 +++ b/rtl/insert_stage.sv
-@@ -25,6 +25,19 @@ module insert_stage (
+@@ -25,6 +25,18 @@ module insert_stage (
    input  logic         ins_take
  );
  
-+  // Checks wait for a reset of this module. A two-state start can set the
-+  // reset synchronizer to 1 while the pin is still low.
-+`ifndef SYNTHESIS
++  // Checks wait for a reset of this module, because a two-state start can
++  // set the reset synchronizer to 1 while the pin is still low. Synthesis
++  // drops the flag, which nothing else reads.
 +  bit reset_seen;
 +
 +  initial
@@ -177,12 +176,11 @@ index aff57b0..385db52 100644
 +  always @(posedge clk)
 +    if (rst_n == 1'b0)
 +      reset_seen <= 1'b1;
-+`endif
 +
    typedef enum logic [1:0] {
      STAGE_EMPTY,
      STAGE_FILLING,
-@@ -170,9 +183,9 @@ module insert_stage (
+@@ -170,9 +182,9 @@ module insert_stage (
  
    always_ff @(posedge clk) begin
      if (ins_take)
@@ -262,16 +260,16 @@ index 3928f37..53e8941 100644
 +// reset_sync
 +lint_off -rule SYNCASYNCNET -file "*rtl/kayagum_sar.sv" -match "*'hrst_n'*"
 diff --git a/rtl/ras_context.sv b/rtl/ras_context.sv
-index 0ecdd7c..14821cc 100644
+index 0ecdd7c..9fb2c47 100644
 --- a/rtl/ras_context.sv
 +++ b/rtl/ras_context.sv
-@@ -43,6 +43,19 @@ module ras_context (
+@@ -43,6 +43,18 @@ module ras_context (
    output logic        ev_cut
  );
  
-+  // Checks wait for a reset of this module. A two-state start can set the
-+  // reset synchronizer to 1 while the pin is still low.
-+`ifndef SYNTHESIS
++  // Checks wait for a reset of this module, because a two-state start can
++  // set the reset synchronizer to 1 while the pin is still low. Synthesis
++  // drops the flag, which nothing else reads.
 +  bit reset_seen;
 +
 +  initial
@@ -280,12 +278,11 @@ index 0ecdd7c..14821cc 100644
 +  always @(posedge clk)
 +    if (rst_n == 1'b0)
 +      reset_seen <= 1'b1;
-+`endif
 +
    // Frame phase
    logic [1:0] phase;
  
-@@ -619,14 +632,14 @@ module ras_context (
+@@ -619,14 +631,14 @@ module ras_context (
      end else begin
        // Checks wait for a known reset, which the synchronizer gives only
        // after two edges at power-up
@@ -309,7 +306,7 @@ index 0ecdd7c..14821cc 100644
        if (alloc_fire) begin
          alloc_valid <= 1'b0;
 diff --git a/rtl/ras_egress.sv b/rtl/ras_egress.sv
-index b7b428e..97e22b1 100644
+index b7b428e..7e1b045 100644
 --- a/rtl/ras_egress.sv
 +++ b/rtl/ras_egress.sv
 @@ -5,6 +5,9 @@
@@ -330,13 +327,13 @@ index b7b428e..97e22b1 100644
    output logic [63:0]  m_axis_tdata,
    output logic [7:0]   m_axis_tkeep,
    output logic         m_axis_tlast,
-@@ -33,6 +37,19 @@ module ras_egress
+@@ -33,6 +37,18 @@ module ras_egress
    output logic [2:0]   m_axis_tuser
  );
  
-+  // Checks wait for a reset of this module. A two-state start can set the
-+  // reset synchronizer to 1 while the pin is still low.
-+`ifndef SYNTHESIS
++  // Checks wait for a reset of this module, because a two-state start can
++  // set the reset synchronizer to 1 while the pin is still low. Synthesis
++  // drops the flag, which nothing else reads.
 +  bit reset_seen;
 +
 +  initial
@@ -345,12 +342,11 @@ index b7b428e..97e22b1 100644
 +  always @(posedge clk)
 +    if (rst_n == 1'b0)
 +      reset_seen <= 1'b1;
-+`endif
 +
    localparam int BEAT_WIDTH = 75;
  
    // Cell fields from word 0: beats, last, keep code of the last beat
-@@ -411,9 +428,9 @@ module ras_egress
+@@ -411,9 +427,9 @@ module ras_egress
      end else begin
        // Checks wait for a known reset, which the synchronizer gives only
        // after two edges at power-up
@@ -363,7 +359,7 @@ index b7b428e..97e22b1 100644
        slot_busy <= busy_next;
        slot_landed <= landed_next;
        slot_body_done <= body_done_next;
-@@ -437,7 +454,7 @@ module ras_egress
+@@ -437,7 +453,7 @@ module ras_egress
    assign free_ready = keep_head != keep_done && packet_started(keep_packet[keep_head[3:0]], started_count);
    assign pipeline_idle = slot_busy == 2'b00 && !ras_rd_en && !wait_valid && !land_valid
                        && entry_full == 3'b000 && entry_pending == 3'b000;
@@ -372,7 +368,7 @@ index b7b428e..97e22b1 100644
  
    always_ff @(posedge clk) begin
      if (take_new)
-@@ -462,10 +479,10 @@ module ras_egress
+@@ -462,10 +478,10 @@ module ras_egress
        land_packet <= started_count;
        rewind_pending <= !fifo_live;
      end else begin
@@ -387,7 +383,7 @@ index b7b428e..97e22b1 100644
        if (free_ready)
          keep_head <= keep_head + 5'd1;
        if (body_finish)
-@@ -511,44 +528,64 @@ module ras_egress
+@@ -511,44 +527,64 @@ module ras_egress
      end
    end
  
@@ -477,7 +473,7 @@ index b7b428e..97e22b1 100644
    logic [4:0] start_gray;
    logic [4:0] start_gray_sync;
    logic [4:0] start_synced;
-@@ -557,7 +594,7 @@ module ras_egress
+@@ -557,7 +593,7 @@ module ras_egress
    for (genvar b = 0; b < 5; b++) begin : g_start_sync
      sync_cell u_sync (
        .clk  (clk),
@@ -486,7 +482,7 @@ index b7b428e..97e22b1 100644
        .d    (start_gray[b]),
        .q    (start_gray_sync[b])
      );
-@@ -565,8 +602,8 @@ module ras_egress
+@@ -565,8 +601,8 @@ module ras_egress
  
    assign start_synced = gray_to_binary(start_gray_sync);
  
@@ -497,7 +493,7 @@ index b7b428e..97e22b1 100644
        start_seen <= 5'd0;
      else
        start_seen <= start_synced;
-@@ -575,7 +612,7 @@ module ras_egress
+@@ -575,7 +611,7 @@ module ras_egress
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n)
        started_count <= 5'd0;
@@ -506,7 +502,7 @@ index b7b428e..97e22b1 100644
        started_count <= started_count + 5'(start_synced - start_seen);
    end
  
-@@ -616,8 +653,6 @@ module ras_egress
+@@ -616,8 +652,6 @@ module ras_egress
    assign {port_class, port_src, port_last, port_keep_code, port_data} = fifo_rd_data;
  
    // FIFO read side out of reset
@@ -515,7 +511,7 @@ index b7b428e..97e22b1 100644
    always_ff @(posedge port_clk or negedge port_fifo_rst_n) begin
      if (!port_fifo_rst_n)
        port_fifo_live <= 1'b0;
-@@ -630,6 +665,7 @@ module ras_egress
+@@ -630,6 +664,7 @@ module ras_egress
    logic port_load;
    logic port_pop;
    logic port_close;
@@ -523,7 +519,7 @@ index b7b428e..97e22b1 100644
    logic open_out;
    logic cut_pending;
  
-@@ -677,16 +713,31 @@ module ras_egress
+@@ -677,16 +712,31 @@ module ras_egress
      end
    end
  
@@ -559,7 +555,7 @@ index b7b428e..97e22b1 100644
        start_count <= 5'd0;
        start_gray <= 5'd0;
      end else if (port_start) begin
-@@ -695,4 +746,11 @@ module ras_egress
+@@ -695,4 +745,11 @@ module ras_egress
      end
    end
  
@@ -572,16 +568,16 @@ index b7b428e..97e22b1 100644
 +
  endmodule
 diff --git a/rtl/ras_writer.sv b/rtl/ras_writer.sv
-index a83eea0..b01e700 100644
+index a83eea0..b6c45b1 100644
 --- a/rtl/ras_writer.sv
 +++ b/rtl/ras_writer.sv
-@@ -29,6 +29,19 @@ module ras_writer
+@@ -29,6 +29,18 @@ module ras_writer
    output logic         ev_no_buffer
  );
  
-+  // Checks wait for a reset of this module. A two-state start can set the
-+  // reset synchronizer to 1 while the pin is still low.
-+`ifndef SYNTHESIS
++  // Checks wait for a reset of this module, because a two-state start can
++  // set the reset synchronizer to 1 while the pin is still low. Synthesis
++  // drops the flag, which nothing else reads.
 +  bit reset_seen;
 +
 +  initial
@@ -590,12 +586,11 @@ index a83eea0..b01e700 100644
 +  always @(posedge clk)
 +    if (rst_n == 1'b0)
 +      reset_seen <= 1'b1;
-+`endif
 +
    // Word position
    logic       word_zero;
    logic       word_other;
-@@ -173,7 +186,7 @@ module ras_writer
+@@ -173,7 +185,7 @@ module ras_writer
      end else begin
        // Checks wait for a known reset, which the synchronizer gives only
        // after two edges at power-up
@@ -605,16 +600,16 @@ index a83eea0..b01e700 100644
        ev_payload_crc_error <= word_three && !crc_match;
        ev_no_buffer <= word_three && !cd_has_cell;
 diff --git a/rtl/ring_rx_buffer.sv b/rtl/ring_rx_buffer.sv
-index e14f54e..9fbffd0 100644
+index e14f54e..87a10fe 100644
 --- a/rtl/ring_rx_buffer.sv
 +++ b/rtl/ring_rx_buffer.sv
-@@ -21,6 +21,19 @@ module ring_rx_buffer (
+@@ -21,6 +21,18 @@ module ring_rx_buffer (
    output logic         ev_slip
  );
  
-+  // Checks wait for a reset of this module. A two-state start can set the
-+  // reset synchronizer to 1 while the pin is still low.
-+`ifndef SYNTHESIS
++  // Checks wait for a reset of this module, because a two-state start can
++  // set the reset synchronizer to 1 while the pin is still low. Synthesis
++  // drops the flag, which nothing else reads.
 +  bit reset_seen;
 +
 +  initial
@@ -623,12 +618,11 @@ index e14f54e..9fbffd0 100644
 +  always @(posedge clk)
 +    if (rst_n == 1'b0)
 +      reset_seen <= 1'b1;
-+`endif
 +
    localparam int DEPTH = 16;
  
    // Fill is counted in words held from word 0 on. The synchronized write pointer trails the
-@@ -266,7 +279,7 @@ module ring_rx_buffer (
+@@ -266,7 +278,7 @@ module ring_rx_buffer (
    // Every word read must already be visible through the synchronized pointer
    always_ff @(posedge clk) begin
      if (read_word)
@@ -638,16 +632,16 @@ index e14f54e..9fbffd0 100644
  
  endmodule
 diff --git a/rtl/seg_queues.sv b/rtl/seg_queues.sv
-index b2cbf0f..51f192e 100644
+index b2cbf0f..4dee439 100644
 --- a/rtl/seg_queues.sv
 +++ b/rtl/seg_queues.sv
-@@ -49,6 +49,19 @@ module seg_queues
+@@ -49,6 +49,18 @@ module seg_queues
    /* verilator lint_on UNUSEDSIGNAL */
  );
  
-+  // Checks wait for a reset of this module. A two-state start can set the
-+  // reset synchronizer to 1 while the pin is still low.
-+`ifndef SYNTHESIS
++  // Checks wait for a reset of this module, because a two-state start can
++  // set the reset synchronizer to 1 while the pin is still low. Synthesis
++  // drops the flag, which nothing else reads.
 +  bit reset_seen;
 +
 +  initial
@@ -656,12 +650,11 @@ index b2cbf0f..51f192e 100644
 +  always @(posedge clk)
 +    if (rst_n == 1'b0)
 +      reset_seen <= 1'b1;
-+`endif
 +
    localparam int QUEUE_BITS = (NUM_DEST > 16) ? 5 : 4;
    localparam int NUM_SEQ = 128;
  
-@@ -116,9 +129,9 @@ module seg_queues
+@@ -116,9 +128,9 @@ module seg_queues
        free_map <= free_map_next;
        alloc_valid <= |free_map_next;
        alloc_cell <= lowest_set(free_map_next);
@@ -674,7 +667,7 @@ index b2cbf0f..51f192e 100644
      end
    end
  
-@@ -324,7 +337,7 @@ module seg_queues
+@@ -324,7 +336,7 @@ module seg_queues
        read3_valid <= read2_valid;
        read3_seq <= read2_seq;
        read3_queue <= read2_queue;
@@ -683,7 +676,7 @@ index b2cbf0f..51f192e 100644
      end
    end
  
-@@ -336,8 +349,8 @@ module seg_queues
+@@ -336,8 +348,8 @@ module seg_queues
        link_wr_data <= '0;
        seq_wr_pending <= 1'b0;
      end else begin
@@ -695,16 +688,16 @@ index b2cbf0f..51f192e 100644
        seq_wr_pending <= enq_link_write && seq_return;
        if (seq_wr_pending) begin
 diff --git a/rtl/slot_access.sv b/rtl/slot_access.sv
-index 971d16c..1d3bf77 100644
+index 971d16c..b67b97b 100644
 --- a/rtl/slot_access.sv
 +++ b/rtl/slot_access.sv
-@@ -53,6 +53,19 @@ module slot_access
+@@ -53,6 +53,18 @@ module slot_access
    output logic         ev_token_regenerated
  );
  
-+  // Checks wait for a reset of this module. A two-state start can set the
-+  // reset synchronizer to 1 while the pin is still low.
-+`ifndef SYNTHESIS
++  // Checks wait for a reset of this module, because a two-state start can
++  // set the reset synchronizer to 1 while the pin is still low. Synthesis
++  // drops the flag, which nothing else reads.
 +  bit reset_seen;
 +
 +  initial
@@ -713,12 +706,11 @@ index 971d16c..1d3bf77 100644
 +  always @(posedge clk)
 +    if (rst_n == 1'b0)
 +      reset_seen <= 1'b1;
-+`endif
 +
    // CRC change for one header bit, from the linearity of the header CRC
    localparam logic [55:0] TOKEN_BIT = 56'(1) << (HDR_TOKEN - HDR_PCRC_LO);
    localparam logic [55:0] MONITOR_BIT = 56'(1) << (HDR_MONITOR - HDR_PCRC_LO);
-@@ -457,9 +470,9 @@ module slot_access
+@@ -457,9 +469,9 @@ module slot_access
    // Contract of the classify flags
    always_ff @(posedge clk) begin
      if (cl_start) begin
@@ -732,16 +724,16 @@ index 971d16c..1d3bf77 100644
    end
  
 diff --git a/rtl/slot_classify.sv b/rtl/slot_classify.sv
-index 1e148c4..236790b 100644
+index 1e148c4..d455d1f 100644
 --- a/rtl/slot_classify.sv
 +++ b/rtl/slot_classify.sv
-@@ -23,6 +23,19 @@ module slot_classify
+@@ -23,6 +23,18 @@ module slot_classify
    output logic [4:0]   cl_dst
  );
  
-+  // Checks wait for a reset of this module. A two-state start can set the
-+  // reset synchronizer to 1 while the pin is still low.
-+`ifndef SYNTHESIS
++  // Checks wait for a reset of this module, because a two-state start can
++  // set the reset synchronizer to 1 while the pin is still low. Synthesis
++  // drops the flag, which nothing else reads.
 +  bit reset_seen;
 +
 +  initial
@@ -750,12 +742,11 @@ index 1e148c4..236790b 100644
 +  always @(posedge clk)
 +    if (rst_n == 1'b0)
 +      reset_seen <= 1'b1;
-+`endif
 +
    // Header of word 0
    logic       crc_match;
    logic       full;
-@@ -51,7 +64,7 @@ module slot_classify
+@@ -51,7 +63,7 @@ module slot_classify
        // Filler words are an empty slot with the token clear. The check waits
        // for a known reset, which the synchronizer gives only after two edges
        // at power-up.
