@@ -323,7 +323,9 @@ Resets
 Each domain's reset is synchronized to its clock on assertion and on
 release, so registers of one domain change only on its clock edge. The
 synchronizers have two stages, so the logic behind a reset pin enters and
-leaves reset on the second edge of its clock after the pin changes. Both
+leaves reset on the second edge of its clock after the pin changes, or on
+the third when the pin changes within the first stage's setup window.
+Below, "in reset" means the logic behind the pin, from that edge. Both
 sides of each crossing are reset while either domain is in reset, except
 the count of packets started and ended on m_axis, which only ring_rst_n
 clears (see port_rst_n below). The clocks must run while their resets
@@ -333,17 +335,19 @@ the slower clock that it reaches.
 hrst_n is the exception to the synchronized release. As AHB requires of
 HRESETn, it may fall at any time but must rise synchronously to hclk,
 within the AHB input budget. The AHB slave's address and data phase
-registers take the pin directly, so the slave samples an address phase
-at every hclk edge after hrst_n rises, the first one included. An OKAY
-transfer whose address phase comes before the logic behind the slave is
-out of reset waits with ``hreadyout`` low: two cycles when it was
-sampled at the first edge after hrst_n rose, one at the second edge,
-none from the third. It then completes with OKAY, with the write done
-or the register read. A read returns the register as it was at the
-address phase, which for a configuration register is its reset value.
-While hrst_n is low ``hreadyout`` is high, ``hresp`` is OKAY and no
-transfer acts. (Release 1.0 ignored transfers sampled at the first two
-edges, so a write there was lost.)
+registers enter reset with the rest of the hclk domain and leave it with
+the pin, so the slave samples an address phase at every hclk edge after
+hrst_n rises, the first one included. An OKAY transfer sampled at the
+first edge after hrst_n rose waits one cycle with ``hreadyout`` low,
+because the configuration registers leave reset just after the second
+edge. A transfer sampled from the second edge on does not wait. The
+transfer then completes with OKAY, with the write done or the register
+read. A read returns the register as it was at the end of the address
+phase, which for a configuration register is its reset value, or the
+written value when that edge ends a write to the same register. While
+the hclk domain is in reset ``hreadyout`` is high, ``hresp`` is OKAY
+and no transfer acts. (Release 1.0 ignored transfers sampled at the
+first two edges, so a write there was lost.)
 
 =============  ==================================================================
 Reset alone    Effect
@@ -373,18 +377,21 @@ port_rst_n     Both FIFOs, the s_axis and m_axis registers. A packet that was
 =============  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` is low while either port_rst_n or ring_rst_n is
-asserted, and for two port_clk cycles after both are released; no packet
-starts on m_axis while either is asserted; AHB accesses to ring_clk
-registers end in ERROR while ring_rst_n is asserted and until the second
-hclk edge after it rises; AHB transfers wait with ``hreadyout`` low
-after hrst_n as described above.
+``s_axis_tready`` is low while the port side is in either port_rst_n or
+ring_rst_n, and for two port_clk cycles after both are released; no new
+beat is loaded into the m_axis register while either is in reset; AHB
+accesses to ring_clk registers end in ERROR while the ring_clk logic is
+in reset, since the slave takes the ring_clk domain's own synchronized
+reset; AHB transfers wait with ``hreadyout`` low after hrst_n as
+described above. (Release 1.0 took the hclk copy of ring_rst_n, which
+lagged the ring_clk logic by about one hclk cycle, so a counter read
+could return OKAY with the cleared value.)
 
 A port reset takes effect on the ring side in this order. The ring side
-sees the FIFO reset, lets the port side's start count and end toggle
-settle for three ring_clk cycles after it sees the port side's FIFO in
-reset, then drains and frees the cells of every packet that had started,
-and takes the cells of every other packet again from their first.
+sees the FIFO reset and then the port side's FIFO in reset. Five
+ring_clk cycles later the start count and end toggle have settled, and
+it drains and frees the cells of every packet that had started, and
+takes the cells of every other packet again from their first.
 
 When ring_rst_n alone cuts a packet that the MAC was sending on s_axis,
 the rest of that packet is taken once both resets are released and
@@ -396,7 +403,9 @@ closed without resetting the port side: the beat on offer stays offered
 until it is taken, and one more beat follows with ``tlast`` set,
 ``tuser[2]`` set, ``tkeep`` 8'h01 and ``tdata`` zero. The MAC drops the
 packet on ``tuser[2]``. port_rst_n clears the m_axis register, since the
-MAC is reset with it.
+MAC is reset with it. The beat on offer can be a packet's first beat,
+because AXI4-Stream does not let ``tvalid`` fall before the beat is taken,
+so such a packet starts and closes while the ring side is in reset.
 
 Registers
 ---------

@@ -293,28 +293,33 @@ start_gray                       reset_sync on port_clk  for a beat loaded since
 end_toggle (new)       port_clk  the same                Toggles when the last beat of a packet is
                                                          taken, under the same condition.
 offer_current (new)    port_clk  FIFO read side          Set when the m_axis register loads from the
-                                                         FIFO, cleared by the FIFO's reset and by the
-                                                         closing beat of a cut packet.
+                                                         FIFO, cleared by the FIFO's reset.
 start sync cells,      ring_clk  ring_rst_n only         Were cleared with the FIFO. started_count now
 start_seen                                               follows the port side in every cycle.
 end and quiet sync     ring_clk  ring_rst_n only         Two-stage sync_cells of end_toggle and of the
 cells (new)                                              FIFO read side's live flag.
-settle_count (new)     ring_clk  ring_rst_n only         Counts three ring_clk cycles from the first
-                                                         cycle that shows the port side's FIFO in reset.
+settle_count (new)     ring_clk  ring_rst_n only         Counts five ring_clk cycles from the first
+                                                         cycle that shows the port side's FIFO in reset
+                                                         while a rewind is pending, whatever the flag
+                                                         does after, and clears when none is pending.
 cut_parity (new)       ring_clk  ring_rst_n only         Toggles for each packet counted as cut.
 =====================  ========  ======================  ================================================
 
 After a FIFO reset the ring side still drains the cells of packets that
 had started and frees them, and the rewind still replays every packet
 that had not started. The rewind now also waits for settle_count to
-reach three. The port side stops starting packets when its FIFO side
+reach five. The port side stops starting packets when its FIFO side
 enters reset, no later than the edge at which its live flag clears. The
 start count, the end toggle and the live flag each cross through two
-stages under the 13.333 ns bound of the crossing constraints, so three
-more cycles cover a skew of one cycle between the synchronizers. A port
-reset lasts at least four port_clk cycles, longer than the live flag's
-two synchronizer stages, so the flag is always seen low while the rewind
-is pending.
+stages under the 13.333 ns bound of the crossing constraints, so they can
+land two cycles apart (one from the bound, one from a first stage that
+resolves late), and started_count is one register further on. The
+counts are therefore final four cycles after the flag shows the reset,
+and the fifth cycle is margin. The flag is seen low for at least three
+cycles of a four-cycle port reset, and the counter keeps counting once it
+has started, so a short reset cannot lose its rewind. No port_clk state
+can change between two port resets that come before the rewind, because
+nothing is written to the FIFO while a rewind is pending.
 
 A packet is open when the parity of started_count differs from that of
 the synchronized end toggle and cut_parity together. The rewind counts
@@ -322,9 +327,14 @@ it once in CNT_OUT_DROP and toggles cut_parity, so a later rewind of the
 same reset does not count it again. The busy hold register, its
 synchronizer and the edge detector of 1.0 go away.
 
-A port reset now takes about six ring_clk cycles more before the
+A port reset now takes about eight ring_clk cycles more before the
 rewind. Nothing changes in normal operation or under ring_rst_n, which
-clears both counts, on the port side through its own reset_sync.
+clears both counts, on the port side through a new reset_sync of
+ring_rst_n alone on port_clk. It can release one port_clk cycle apart
+from the FIFO's reset_sync, which does no harm, because the FIFO is empty
+after a ring reset and no beat can be counted in that cycle. The rewind
+control and the drop event also change their input logic, since both
+take settled.
 
 AHB transfers after hrst_n
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,40 +343,63 @@ In 1.0 every register of the slave was reset through reset_sync, so an
 address phase sampled at the first or second hclk edge after hrst_n rose
 met the slave in reset and was ignored.
 
-In 1.1 the address and data phase registers take the hrst_n pin itself
-as their reset. AHB asserts HRESETn asynchronously and releases it
-synchronously to HCLK, so the release is timed as an AHB input against
-hclk (13.3 ns at most, 0 ns at least), and these registers sample the
-first address phase after it. The configuration registers and the rest
-of the hclk domain keep the synchronized reset.
+In 1.1 the address and data phase registers take a reset of their own,
+the OR of the hrst_n pin and the synchronized reset (both active low).
+It is asserted by the synchronized reset, on an hclk edge like the
+configuration registers that these registers write, so an asynchronous
+fall of the pin cannot glitch a write into them. It is released by the
+pin. AHB asserts HRESETn asynchronously and releases it synchronously to
+HCLK, so the release is timed as an AHB input against hclk (13.3 ns at
+most, 0 ns at least), and these registers sample the first address
+phase after it. The configuration registers and the rest of the hclk
+domain keep the synchronized reset.
 
-=====================  ============  =====================================================
-Register               Reset         Change
-=====================  ============  =====================================================
-write_* (five),        hrst_n pin    Hold their value while the data phase waits.
-error_first,
+=====================  =====================================================
+Register               Change
+=====================  =====================================================
+write_* (five),        Bus side reset. Hold their value while the data
+error_first,           phase waits.
 error_second
-read_data              hrst_n pin    Loaded in the address phase as before.
-okay_open (new)        hrst_n pin    An OKAY transfer is in its data phase.
-logic_live (new)       synchronized  Set on the first edge after the synchronized reset
-                       reset         releases.
-=====================  ============  =====================================================
+read_data              Bus side reset. Loaded in the address phase as
+                       before.
+okay_open (new)        Bus side reset. An OKAY transfer is in its data
+                       phase.
+=====================  =====================================================
 
-``hreadyout`` is low while okay_open is set and logic_live is not, and
-in the first cycle of an ERROR response as before. A transfer sampled at
-the first edge after hrst_n rises therefore waits two cycles, one
-sampled at the second edge waits one, and one at the third edge waits
-none. A read returns the register as loaded in its address phase, which
-for a configuration register is its reset value. A write lands at the
-end of its data phase, when the configuration registers are out of
-reset. While hrst_n is low these registers are all clear, so
-``hreadyout`` is high and nothing acts.
+``hreadyout`` is low while okay_open is set and the synchronized reset is
+still asserted, and in the first cycle of an ERROR response as before.
+The synchronized reset releases just after the second edge after the pin
+rises, so a transfer sampled at the first edge waits one cycle and lands
+at the third edge, and one sampled from the second edge on does not wait.
+A read returns the register as loaded in its address phase, which for a
+configuration register is its reset value, and the read mux already
+forwards the write data of a write in its data phase to the same
+register. While the hclk domain is in reset these registers are all
+clear, so ``hreadyout`` is high and nothing acts.
+
+The ERROR decision for ring_clk registers now takes the ring_clk domain's
+own synchronized reset. In 1.0 it took an hclk copy of ring_rst_n that
+entered reset about one hclk cycle after the counters did, so a counter
+read could end OKAY with the cleared value. The clocks are related, and
+the path from the ring_clk register to the hclk address phase registers
+is timed with 13.333 ns. The hclk copy of ring_rst_n then has no load and
+is removed.
 
 In functional mode the reset inputs keep their 13.333 ns bound, except
 hrst_n, which gets the AHB input budget. In shift mode the four resets
-stay as in 1.0. The pin now reaches about 40 reset pins directly, and at
-the fast corner their removal checks need about 3 ns of delay, as the
-other AHB inputs do.
+stay as in 1.0. The pin reaches about 40 reset pins through the OR gate,
+and at the fast corner their removal checks need about 3 ns of delay, as
+the other AHB inputs do.
+
+Scan
+~~~~
+
+Every new flip-flop is a scan flop. The ECO splices it into the chain of
+its own domain next to its nearest chain neighbour, and it hangs on that
+neighbour's clock-tree leaf. Each removed flop's place in its chain is
+bridged from its predecessor to its successor. No chain ends on a
+synchronizer's first stage, and the chain lengths in section Scan change
+by the flops added and removed, which the run record of the ECO gives.
 
 Assertions
 ~~~~~~~~~~
