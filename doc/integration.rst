@@ -197,25 +197,35 @@ and patterns that ignore the crossings are needed. The Liberty models
 cover the functional mode only, and the internal crossing bounds never
 reach a port.
 
-Known limitations
------------------
+Changes in release 1.1
+----------------------
 
-These were found by reading the RTL, and no bench run shows them.
+Release 1.1 is an ECO on the layout of release 1.0. The outline, the
+pins and their order, the placement of every cell that release 1.0 had
+and the clock trees stay, so the abstract and the clock latencies that
+the chip was built around still hold. Three reset cases change at the
+ports, as the interface specification gives them (sections Resets and
+Registers).
 
-- port_rst_n that falls within about two cycles after a packet's first
-  beat was taken on m_axis can reach the ring side before the start count
-  does. The packet then counts as not started and is sent again whole on
-  m_axis after the reset. The MAC, which was reset with the port,
-  receives it once more.
-- CNT_OUT_DROP counts a reset that catches a packet open on m_axis, and
-  holds the open flag for four ring_clk cycles so that a port-side reset
-  that comes first is still seen. A packet that closed in those four
-  cycles is therefore counted as dropped too, so the counter can read one
-  more than the packets that were cut. Nothing else at the ports changes.
-- The AHB slave ignores transfers in the first two hclk cycles after hrst_n
-  rises (section Resets above). A write there is lost and a read does not
-  return the register, which an AHB master that starts at once does not
-  expect.
+- A packet whose first beat m_axis took before port_rst_n fell is never
+  sent again after the reset. Release 1.0 could send it again whole when
+  the first beat was taken in about the last two port_clk cycles before
+  the reset. The MAC sees at most one cut packet per port reset, and
+  nothing after the reset that it had seen start before.
+- CNT_OUT_DROP counts exactly the packets that port_rst_n cut after their
+  first beat and before their last. Release 1.0 could count one more.
+- An AHB transfer in the first hclk cycle after hrst_n rises is taken.
+  It waits one cycle with ``hreadyout`` low and then completes with
+  OKAY. Transfers from the second cycle on have no wait.
+
+The chip must meet two conditions that release 1.0 did not ask for.
+hrst_n must rise synchronously to hclk, as AHB requires of HRESETn, and
+within the AHB input budget (13.3 ns after hclk at most, 0 ns at least).
+Its fall may still come at any time. The AHB master must accept a wait
+state right after reset, which every AHB-Lite master does. The software
+needs no change. An access to a ring_clk register while ring_rst_n is in
+effect still ends in ERROR, now for exactly as long as the ring_clk
+logic is in reset.
 
 Hand-off views
 --------------
