@@ -15,6 +15,7 @@ help:
 	@echo "make ci          what CI runs"
 	@echo "make hold-report hold slack and hold buffers by class of path, into build/views"
 	@echo "make signoff     every level from a clean checkout to GDS, and sign-off"
+	@echo "make formal      formal proofs on the units of the sign-off survivors (outside CI)"
 
 # Lint with blackbox stand-ins for the kit cells and macros
 LINT_STUBS := $(BUILD)/lint/stubs.sv
@@ -54,6 +55,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include tb/tb.mk
 include model/model.mk
+include formal/formal.mk
 -include flow/flow.mk
 -include flow/views.mk
 

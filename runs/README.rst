@@ -36,6 +36,7 @@ clock-structure 1  sign-off FAIL, electrical      +1.201    0.00      +0.133    
 clock-structure 2  sign-off, three checks         +1.283    0.00      +0.124     n/a       0      679,103 um2, 45.4% of the L
 release-1.0 (1)    SIGNOFF PASS, own scripts      +1.283    0.00      +0.124     0         0      679,103 um2, 45.4% of the L
 release-1.0 (2)    SIGNOFF PASS, --release        +1.283    0.00      +0.124     0         0      679,103 um2, 45.4% of the L
+formal-survivors   unit proofs, RTL only          n/a       n/a       n/a        n/a       n/a    n/a
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -55,6 +56,7 @@ lef-readback made no layout. It read the abstract of the signoff-freeze
 2 layout back in OpenROAD and compared its pins with the final DEF.
 bench-relock ran only the sign-off checks that need no layout (lock,
 design, bench, mutants and coverage), so it has no layout figures.
+formal-survivors ran only formal jobs on RTL units, so it has none either.
 
 The eco-hold rows are a scratch build with hold_margin_ns at -0.1 ns,
 before and after the ECO stage, judged by sign-off's routing, antenna,
