@@ -227,6 +227,19 @@ needs no change. An access to a ring_clk register while ring_rst_n is in
 effect still ends in ERROR, now for exactly as long as the ring_clk
 logic is in reset.
 
+Logic that can never act
+------------------------
+
+Two resets were proved to change no output of the block (run record
+formal-survivors). They stay in the design, because an ECO changes only
+what its fix needs.
+
+- The reset of ``cl_returned`` in slot_classify. Every reader qualifies
+  it with ``cl_start``, and it is rewritten at the first slot start after
+  reset.
+- The reset of ``ready_next_ok`` in ras_context. Every reader qualifies
+  it with ``ready_nonempty``.
+
 Hand-off views
 --------------
 
