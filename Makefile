@@ -99,4 +99,4 @@ signoff: gds $(VIEW_FILES)
 # What CI runs, step by step (.ci/run calls each prerequisite in turn)
 .PHONY: ci
 ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad \
-  test-clock-targets test-hold-buffers test-hold-report
+  test-clock-targets test-hold-buffers test-hold-report eco-bench eco-synth eco-equiv eco-early

@@ -181,3 +181,87 @@ Second review
        return. An early token starts 2R slots of removal and a fresh
        measurement.
      - test=framing, test=errors
+
+Release 1.1 review
+------------------
+
+The plan of the three reset fixes of release 1.1 (plan, section Release
+1.1) was given to one reviewer with the requirements, the plan and the
+interface specification only. The rows below are the faults found, with
+the fix now in the plan and the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The write flags take the hrst_n pin as their reset and the
+       configuration registers the synchronized one. The pin falls just
+       before the edge that ends a write to QUOTA, the address flags clear
+       in some order, and CTRL captures ENABLE and MASTER for a cycle or two.
+     - serious
+     - The bus side's reset is the OR of the pin and the synchronized reset,
+       so it asserts on an hclk edge with the configuration registers and
+       releases with the pin.
+     - test=reset_h (transfers at each of the first three edges), timing of the hrst_n paths
+   * - E2
+     - ring_rst_n falls. The counters clear at the second ring_clk edge,
+       the hclk copy of the reset asserts one hclk cycle later, and a
+       counter read in between ends OKAY with the cleared value.
+     - serious
+     - The ERROR decision takes the ring_clk domain's own synchronized
+       reset. The hclk copy is removed.
+     - test=reset_ring (counter reads at the edges after the fall and the release)
+   * - E3
+     - A port reset of four port_clk cycles, shortened by metastability at
+       both ends, shows the FIFO in reset on the ring side for three
+       cycles. A counter that needs the flag low loses the rewind, and one
+       that never clears starts the next rewind on stale counts.
+     - serious
+     - settle_count counts on once it has started, whatever the flag
+       does, and clears when no rewind is pending.
+     - test=reset_port (26 port resets around first beats, sweeping the phase)
+   * - E4
+     - Removed flops leave their chains open, and new flops are not on
+       any chain.
+     - serious
+     - New flops are scan flops spliced into a chain of their domain, and
+       removed flops are bridged.
+     - scan shift through every chain on the ECO's final netlist
+   * - E5
+     - A read right after a write to the same register returns the old
+       value, after hrst_n too.
+     - reported serious, not a fault
+     - The read mux already forwards the write data of a write in its data
+       phase (1.0 behaviour, now stated in the specification).
+     - the specification only. The bench's AHB master does not pipeline transfers, so no run tests it
+   * - E6
+     - The start count can land two cycles after the live flag (one cycle
+       from the crossing bound, one from a late first stage), and
+       started_count adds one, so a wait of three leaves no margin.
+     - minor
+     - The rewind waits five cycles.
+     - test=reset_port (26 port resets around first beats, sweeping the phase)
+   * - E7
+     - The specification promised the second edge exactly, and that no
+       packet starts on m_axis while a reset pin is low, which neither a
+       late first stage nor an offered first beat at ring_rst_n keeps.
+     - minor
+     - The specification gives the second or third edge, words the port
+       rules against the logic in reset, and states the offered first beat.
+     - specification only
+   * - E8
+     - The plan added a wait flop that the synchronized reset makes
+       unneeded, cleared offer_current on a closing beat that cannot
+       follow a load, and left the rewind control and the drop event out
+       of its list of changed logic.
+     - minor
+     - The wait uses the synchronized reset, the redundant clear is gone,
+       and the plan lists both. The second reset_sync of ring_rst_n on
+       port_clk stays, because no ring-only reset existed there.
+     - ECO figures in the run record
