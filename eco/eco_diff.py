@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of the routed kayagum_sar from two synthesized netlists.
-
-Registers are paired by name between the old netlist (N0), the new one (N1)
-and the routed netlist (D0). An endpoint whose logic differs in simulation
-gets a copy of its cone from N1, which stops at nets that D0 already has.
-The patch comes out as Tcl data for the layout stage.
-"""
+"""Functional patch of the routed kayagum_sar from its two synthesized netlists."""
 
 import argparse
 import collections
@@ -71,9 +65,11 @@ class Patch:
         self.n1 = Netlist(args.new, cells)
         self.d0 = Netlist(args.routed, cells)
         self.prefix = args.prefix
-        # The routed netlist is simulated itself, with the scan ports held
-        # at 0, so that the patch reuses only what it really computes
-        simulator = Simulator(args.seed, zero=("port:scan_en", "port:scan_mode"))
+        # The routed netlist is simulated itself, so that the patch reuses
+        # only what it really computes. The scan ports stay free: with
+        # scan_mode held low a synchronizer's stage looks like the reset
+        # that bypasses it in test mode, and the chains break.
+        simulator = Simulator(args.seed)
         self.values1 = simulator.run(self.n1)
         self.valuesd = simulator.run(self.d0)
         self.r0 = self.n0.registers()

@@ -442,10 +442,12 @@ proc splice_flop {chains flop} {
   return [list $chains $chain $domain $name]
 }
 
-# Take a flop out of its chain: its successor, or the scan output buffer,
-# takes its scan input
+# Take a flop out of its chain: its successor on the list, or the chain's
+# scan output buffer, takes its scan input. Hold buffers on the old link
+# are left to the sweep.
 proc unsplice_flop {chains flop} {
   set name [$flop getName]
+  set index -1
   dict for {chain data} $chains {
     set flops [dict get $data flops]
     set index [lsearch -exact $flops $name]
@@ -457,11 +459,10 @@ proc unsplice_flop {chains flop} {
     error "$name is on no chain"
   }
   set input [[$flop findITerm SCD] getNet]
-  set output [[$flop findITerm Q] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_buffer_* [[$iterm getInst] getName]])} {
-      reconnect [$iterm getInst] [[$iterm getMTerm] getName] $input
-    }
+  if {$index < [llength $flops] - 1} {
+    reconnect [find_inst [lindex $flops [expr {$index + 1}]]] SCD $input
+  } else {
+    reconnect [find_inst scan_out_buffer_$chain] A $input
   }
   dict set chains $chain flops [lreplace $flops $index $index]
   return $chains

@@ -82,22 +82,43 @@ puts "ECO: [llength $new_flops] flops and [llength $eco_cells] cells added, [lle
 # Dead logic
 set removed [sweep_dead $::released_nets]
 set ::released_nets {}
+# Removed flops leave their chains first. Their own feedback keeps them
+# alive, so they go before the sweep, which then takes their cones, and
+# nothing may read their outputs after it.
+set removed_outputs {}
 foreach name $eco_removed_flops {
   set flop [find_inst $name]
   set chains [unsplice_flop $chains $flop]
-  set output [[$flop findITerm Q] getNet]
-  if {$output ne "NULL" && [real_loads $output] > 0} {
-    error "removed flop $name still drives [real_loads $output] pins"
-  }
-  lappend removed [list $name [[$flop getMaster] getName]]
+  lappend removed [list [$flop getName] [[$flop getMaster] getName]]
   foreach iterm [$flop getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![$iterm isOutputSignal]} {
-      lappend ::released_nets [[$iterm getNet] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend removed_outputs [$net getName]
+    } else {
+      lappend ::released_nets [$net getName]
     }
   }
   odb::dbInst_destroy $flop
 }
 set removed [concat $removed [sweep_dead $::released_nets]]
+foreach name $removed_outputs {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[real_loads $net] > 0} {
+    error "a removed flop's output $name still drives [real_loads $net] pins"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
 puts "ECO: [llength $removed] cells removed"
 foreach item $removed {
   puts "Removed: [join $item { }]"

@@ -11,7 +11,7 @@ ECO_SCRIPTS := eco/eco_lib.tcl $(FLOW_SCRIPTS)
 ECO_SDC_FILES := $(ECO_FUNC_SDC) $(wildcard $(ECO_BUILD)/constraints/environment.sdc $(ECO_BUILD)/constraints/*.tcl)
 ECO_LIBERTY := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: eco-patch eco-layout eco-gds eco-views eco-summary
+.PHONY: eco-patch eco-layout eco-gds eco-views eco-summary eco-scan-shift
 
 eco-patch: $(ECO_PATCH)
 eco-layout: $(ECO_FLOW)/final.def eco-summary
@@ -96,3 +96,8 @@ eco-views: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds
 	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
 	  FUNC_SDC_FILES="$(ECO_SDC_FILES)" \
 	  -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.gds
+
+# Scan shift through every chain of the ECO's chain list
+eco-scan-shift: $(ECO_FLOW)/final.def
+	$(MAKE) --no-print-directory scan-shift BUILD=$(ECO_BUILD) CHECK_NETLIST=$(ECO_FLOW)/final.v \
+	  CHECK_FLOW_STAGE=$(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.def

@@ -16,9 +16,9 @@ class Simulator:
     """Random values on the leaves, shared by key between netlists, and the
     value of every net that the leaves drive"""
 
-    def __init__(self, seed=1, zero=()):
+    def __init__(self, seed=1):
         self.random = numpy.random.default_rng(seed)
-        self.leaves = {key: numpy.zeros(WORDS, dtype=numpy.uint64) for key in zero}
+        self.leaves = {}
         self.functions = {}
         self.ones = numpy.full(WORDS, numpy.uint64(0xFFFFFFFFFFFFFFFF))
         self.zero = numpy.zeros(WORDS, dtype=numpy.uint64)

@@ -1,10 +1,8 @@
 """Flat gate-level netlists of kayagum_sar and the cell facts that the ECO needs."""
 
-import hashlib
 import re
 
 MACRO_OUTPUTS = ("dout0", "dout1")
-FLOP_OUTPUTS = ("Q", "Q_N")
 
 
 def read_liberty(path):
@@ -209,49 +207,3 @@ class Netlist:
     def input_pins(self, name):
         master, pins = self.insts[name]
         return sorted((pin, net) for pin, net in pins.items() if self.pin_direction(master, pin) != "output")
-
-    def hashes(self):
-        """Structural hash of every net: its cell, pin and input hashes, down
-        to the leaves. Computed without recursion."""
-        result = {}
-        for start in list(self.drivers):
-            if start in result:
-                continue
-            stack = [start]
-            while stack:
-                net = stack[-1]
-                if net in result:
-                    stack.pop()
-                    continue
-                if self.is_leaf(net):
-                    result[net] = hashlib.sha1(self.leaf_key(net).encode()).hexdigest()[:20]
-                    stack.pop()
-                    continue
-                name, pin = self.drivers[net]
-                inputs = self.input_pins(name)
-                missing = [item for _, item in inputs if item not in result]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                master = self.insts[name][0]
-                text = master + "/" + pin + "(" + ",".join(f"{p}={result[n]}" for p, n in inputs) + ")"
-                result[net] = hashlib.sha1(text.encode()).hexdigest()[:20]
-                stack.pop()
-        return result
-
-    def cone(self, net):
-        """Combinational cells in the fan-in cone of a net, outputs first"""
-        seen = set()
-        order = []
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if self.is_leaf(current):
-                continue
-            name, _ = self.drivers[current]
-            if name in seen:
-                continue
-            seen.add(name)
-            order.append(name)
-            stack.extend(item for _, item in self.input_pins(name))
-        return order
