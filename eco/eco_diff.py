@@ -227,7 +227,12 @@ class Patch:
         for base in added:
             name = self.r1[base]
             master, pins = self.n1.insts[name]
-            flops.append((db_name(self.n1, name), master, clock_key(self.n1, pins["CLK"])))
+            key = clock_key(self.n1, pins["CLK"])
+            # A flop behind a new clock gate hangs on the gate's own output
+            if key.split("/")[0] in added:
+                self.connections.append((db_name(self.n1, name), "CLK", ("net", self.new_net(pins["CLK"]))))
+                key = ""
+            flops.append((db_name(self.n1, name), master, key))
             for output in ("Q", "Q_N", "GCLK"):
                 if output in pins:
                     self.connections.append((db_name(self.n1, name), output, ("net", self.new_net(pins[output]))))
@@ -242,7 +247,7 @@ class Patch:
             self.cones.setdefault(group.split("/")[0], set()).update(cone)
 
         # Existing registers on each clock source, for the new flops' leaves
-        sources = {key for _, _, key in flops} | {key for _, key in clock_moves}
+        sources = {key for _, _, key in flops if key} | {key for _, key in clock_moves}
         groups = collections.defaultdict(list)
         for base, name in self.r0.items():
             master, pins = self.n0.insts[name]

@@ -58,9 +58,14 @@ set new_insts {}
 set new_flops {}
 foreach item $eco_flops {
   lassign $item name master
-  set inst [odb::dbInst_create $block [scan_twin [[ord::get_db] findMaster $master]] $name]
-  lappend new_flops $inst
+  set master [[ord::get_db] findMaster $master]
+  set twin [scan_twin $master]
+  set inst [odb::dbInst_create $block [expr {$twin eq "" ? $master : $twin}] $name]
   lappend new_insts $inst
+  # New clock gates take their test enable from the patch
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend new_flops $inst
+  }
 }
 foreach item $eco_cells {
   lassign $item name master
@@ -77,7 +82,7 @@ foreach item $eco_endpoints {
   lassign $item name pin reference
   reconnect [find_inst $name] $pin [resolve_net $reference]
 }
-puts "ECO: [llength $new_flops] flops and [llength $eco_cells] cells added, [llength $eco_endpoints] endpoint pins reconnected"
+puts "ECO: [llength $eco_flops] registers and [llength $eco_cells] cells added, [llength $eco_endpoints] endpoint pins reconnected"
 
 # Dead logic
 set removed [sweep_dead $::released_nets]
@@ -135,8 +140,10 @@ foreach flop [scan_flops] {
 foreach flop $new_flops {
   set name [$flop getName]
   set key [lindex [lsearch -inline -index 0 $eco_flops $name] 2]
-  set leaf_flop [nearest $flop [lmap other $eco_clock_groups($key) {find_inst $other}]]
-  reconnect $flop CLK [[$leaf_flop findITerm CLK] getNet]
+  if {$key ne ""} {
+    set leaf_flop [nearest $flop [lmap other $eco_clock_groups($key) {find_inst $other}]]
+    reconnect $flop CLK [[$leaf_flop findITerm CLK] getNet]
+  }
   set enable_flop [nearest $flop $scan_flops]
   reconnect $flop SCE [[$enable_flop findITerm SCE] getNet]
   lassign [splice_flop $chains $flop] chains chain domain neighbour
