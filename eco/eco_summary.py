@@ -84,6 +84,13 @@ def main():
     lines.append(f"Cells resized    {len(resized):6d}")
     lines.append(f"Cells moved      {len(moved):6d}")
     lines.append(f"Flops renamed    {len(renamed):6d}")
+    # Sign-off's frozen placement counts removed cells, and its clock tree
+    # check added flops
+    for name in removed:
+        lines.append(f"  removed {name} {start[name][0]}")
+    for name in added:
+        if "$_" in name:
+            lines.append(f"  added flop {name} {final[name][0]}")
     for name in resized:
         lines.append(f"  resized {name}: {start[name][0]} -> {final[name][0]}")
     for name in moved:
