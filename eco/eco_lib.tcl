@@ -358,6 +358,16 @@ proc place_new {insts} {
   if {[llength $left] > 0} {
     error "[llength $left] new cells have no placed neighbour: [lmap inst $left {$inst getName}]"
   }
+
+  # The first places follow whichever neighbour came first. A few rounds
+  # with every neighbour in view settle each cell between its own.
+  for {set round 0} {$round < 10} {incr round} {
+    foreach inst $insts {
+      lassign [pin_centre $inst $state] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+  }
 }
 
 # Scan chains of the list written by write_chains, as ordered instance
