@@ -1,5 +1,5 @@
 diff --git a/tb/kayagum_sar_tb.sv b/tb/kayagum_sar_tb.sv
-index 63bced0..b99848e 100644
+index 63bced0..af466f4 100644
 --- a/tb/kayagum_sar_tb.sv
 +++ b/tb/kayagum_sar_tb.sv
 @@ -69,6 +69,11 @@ module kayagum_sar_tb;
@@ -287,7 +287,7 @@ index 63bced0..b99848e 100644
  
      // Stall m_axis inside a packet with complete packets queued behind it, so
      // that the egress FIFO holds their beats when port_rst_n arrives
-@@ -1335,10 +1522,130 @@ module kayagum_sar_tb;
+@@ -1335,10 +1522,162 @@ module kayagum_sar_tb;
        u_ahb.read(REG_ID, value, error);
      join_none
      micro(25.0);
@@ -313,6 +313,11 @@ index 63bced0..b99848e 100644
 +    for (int round = 0; round < 2; round++)
 +      for (int cycles = 0; cycles <= 3; cycles++)
 +        port_reset_timed(1, cycles, 3.0 + 8.0 * round, access++);
++
++    // Shortest resets while a cell asks for its sequence number
++    for (int round = 0; round < 3; round++)
++      for (int cycles = 0; cycles <= 4; cycles++)
++        port_reset_short(cycles, 3.0 + 5.0 * round);
 +    peer_min_length = 25;
 +    source_min_length = 25;
 +
@@ -378,6 +383,33 @@ index 63bced0..b99848e 100644
 +    if (drop_after - drop_before != expected)
 +      tb_error($sformatf("%s: CNT_OUT_DROP rose by %0d, %0d expected", label, drop_after - drop_before, expected));
 +    micro(2.0);
++  endtask
++
++  // port_rst_n for the shortest time allowed, four port_clk cycles, falling
++  // a number of cycles and an offset in ns after s_axis took the first beat
++  // of a long packet. That beat's cell is then asking for its sequence
++  // number, and the MAC offers a one-beat packet as the port is released.
++  // The model checks the numbers and contents of the cells that follow, and
++  // the one-beat packet must reach m_axis or the peer.
++  task automatic port_reset_short(int cycles, realtime offset);
++    forever begin
++      @(posedge port_clk);
++      #0.5;
++      if (u_source.taken != null && u_source.cycle == u_source.taken_first_cycle)
++        break;
++    end
++    repeat (cycles) @(posedge port_clk);
++    #(offset - 0.5);
++    port_rst_n = 0;
++    repeat (4) @(posedge port_clk);
++    #3;
++    source_min_length = 1;
++    source_max_length = 8;
++    port_rst_n = 1;
++    #1;
++    source_min_length = 100;
++    source_max_length = 200;
++    micro(3.0);
 +  endtask
 +
 +  // Cells that the reassembly buffer takes from empty while m_axis is
