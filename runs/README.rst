@@ -38,6 +38,7 @@ release-1.0 (1)    SIGNOFF PASS, own scripts      +1.283    0.00      +0.124    
 release-1.0 (2)    SIGNOFF PASS, --release        +1.283    0.00      +0.124     0         0      679,103 um2, 45.4% of the L
 formal-survivors   unit proofs, RTL only          n/a       n/a       n/a        n/a       n/a    n/a
 bench-eco1         RTL simulation only            n/a       n/a       n/a        n/a       n/a    n/a
+bench-fin-wants    RTL simulation only            n/a       n/a       n/a        n/a       n/a    n/a
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
