@@ -139,9 +139,18 @@ foreach flop [scan_flops] {
 }
 foreach flop $new_flops {
   set name [$flop getName]
-  set key [lindex [lsearch -inline -index 0 $eco_flops $name] 2]
+  set key [lindex [lsearch -exact -inline -index 0 $eco_flops $name] 2]
   if {$key ne ""} {
-    set leaf_flop [nearest $flop [lmap other $eco_clock_groups($key) {find_inst $other}]]
+    # Only flops already on the tree can lend their leaf, so a new flop
+    # never takes another new flop's open clock pin
+    set clocked {}
+    foreach other $eco_clock_groups($key) {
+      set other [find_inst $other]
+      if {$other ne "NULL" && [[$other findITerm CLK] getNet] ne "NULL"} {
+        lappend clocked $other
+      }
+    }
+    set leaf_flop [nearest $flop $clocked]
     reconnect $flop CLK [[$leaf_flop findITerm CLK] getNet]
   }
   set enable_flop [nearest $flop $scan_flops]

@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--patch", required=True, help="report of eco_diff.py")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--frozen-except", action="store_true",
+                        help="print only the names that the frozen check must except, as a TOML list")
     args = parser.parse_args()
     logs = Path(args.logs)
 
@@ -76,6 +78,27 @@ def main():
     removed = sorted(set(start) - set(final))
     resized = sorted(name for name in set(start) & set(final) if start[name][0] != final[name][0])
     moved = sorted(name for name in set(start) & set(final) if start[name][1:] != final[name][1:])
+
+    # Removed and moved cells break the frozen placement, and added flops,
+    # removed flops and the old and new names of renamed flops its clock tree
+    if args.frozen_except:
+        flop = lambda name: "$_" in name
+        groups = [
+            ("Gates that drive nothing after the patch", [n for n in removed if not flop(n)]),
+            ("Flops that the patched RTL no longer has", [n for n in removed if flop(n)]),
+            ("Flops of the patched RTL, each on its neighbour's clock leaf", [n for n in added if flop(n)]),
+            ("Flops whose register type changed, under the old and the new name",
+             sorted(set(renamed) | set(renamed.values()))),
+            ("Resized cells that the legalizer moved", moved),
+        ]
+        print("except = [")
+        for title, names in groups:
+            print(f"  # {title}")
+            for name in sorted(names):
+                escaped = name.replace("\\", "\\\\")
+                print(f'  "{escaped}",')
+        print("]")
+        return 0
 
     lines = ["ECO figures against the release layout (fill and taps left out)", ""]
     by_kind = collections.Counter(kind_of(name, args.prefix) for name in added)

@@ -153,3 +153,254 @@ reason = "FIFO and elastic-buffer entries, read only once the synchronized write
 
 [power]
 workload = "test=workload"
+
+# The ECO against release 1.0's final layout
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "Release 1.1 is a functional ECO on release 1.0's routed layout, whose abstract and clock latencies the chip is built around."
+# Written by eco/eco_summary.py --frozen-except from the ECO's final layout
+except = [
+  # Gates that drive nothing after the patch
+  "_20449_",
+  "_21199_",
+  "_23017_",
+  "_24370_",
+  "_24371_",
+  "_24372_",
+  "_24566_",
+  "_24567_",
+  "_24568_",
+  "_24569_",
+  "_24710_",
+  "_24861_",
+  "_24862_",
+  "_25956_",
+  "_25967_",
+  "_25972_",
+  "_25973_",
+  "_25974_",
+  "_25975_",
+  "_25976_",
+  "_25980_",
+  "_25982_",
+  "_25985_",
+  "_25986_",
+  "_25988_",
+  "_25989_",
+  "_25990_",
+  "_25991_",
+  "_26009_",
+  "_26010_",
+  "_26011_",
+  "_26012_",
+  "_26013_",
+  "_26014_",
+  "_26015_",
+  "_26020_",
+  "_26023_",
+  "_28659_",
+  "_36639_",
+  "_36641_",
+  "_36642_",
+  "_36643_",
+  "_36644_",
+  "_36645_",
+  "_36646_",
+  "_37284_",
+  "_37285_",
+  "_37287_",
+  "_37288_",
+  "_37292_",
+  "_37293_",
+  "_37297_",
+  "_37298_",
+  "_37301_",
+  "_37302_",
+  "_37321_",
+  "_37322_",
+  "_37323_",
+  "_37332_",
+  "_37333_",
+  "_37337_",
+  "_37338_",
+  "_37339_",
+  "_37340_",
+  "_37341_",
+  "_37342_",
+  "_37343_",
+  "_37344_",
+  "_37345_",
+  "_37346_",
+  "_37347_",
+  "_37348_",
+  "_37349_",
+  "_37350_",
+  "_37352_",
+  "_37353_",
+  "_37354_",
+  "_37355_",
+  "_37356_",
+  "_37359_",
+  "_37360_",
+  "_37363_",
+  "_37364_",
+  "_37366_",
+  "_37367_",
+  "_37368_",
+  "_37369_",
+  "_37370_",
+  "_37374_",
+  "_37375_",
+  "_37377_",
+  "_37378_",
+  "_37380_",
+  "_37382_",
+  "_37383_",
+  "_37384_",
+  "_37385_",
+  "_37386_",
+  "_37387_",
+  "_37388_",
+  "_37389_",
+  "_37390_",
+  "_37391_",
+  "_37392_",
+  "_37397_",
+  "_37398_",
+  "_38954_",
+  "_38967_",
+  "_39154_",
+  "_39155_",
+  "_39157_",
+  "_39158_",
+  "_39399_",
+  "_39400_",
+  "_40058_",
+  "_40060_",
+  "_40061_",
+  "hold_buffer_475",
+  "load_slew39053",
+  "load_slew39950",
+  "load_slew40187",
+  "load_slew40677",
+  "load_slew41785",
+  "rebuffer16994",
+  "rebuffer16995",
+  "rebuffer2246",
+  "rebuffer2256",
+  "rebuffer2293",
+  "rebuffer2294",
+  "rebuffer24252",
+  "rebuffer24253",
+  "rebuffer24320",
+  "rebuffer28118",
+  "rebuffer28456",
+  "rebuffer30536",
+  "rebuffer32711",
+  "rebuffer34149",
+  "rebuffer34946",
+  "rebuffer34947",
+  "rebuffer34971",
+  "rebuffer35167",
+  "rebuffer35219",
+  "rebuffer36504",
+  "rebuffer42416",
+  "rebuffer43212",
+  "rebuffer43815",
+  "rebuffer45511",
+  "rebuffer6210",
+  "rebuffer6280",
+  "rebuffer6320",
+  "rebuffer6321",
+  "rebuffer7453",
+  "rebuffer7524",
+  "rebuffer7525",
+  "rebuffer8803",
+  "remap44316",
+  "remap44317",
+  "remap44318",
+  "remap44321",
+  "remap44342",
+  "remap44343",
+  "remap44914",
+  "remap44988",
+  "remap45007",
+  # Flops that the patched RTL no longer has
+  "u_clock_reset.u_h_ring_rst.stage1$_DFF_P_",
+  "u_clock_reset.u_h_ring_rst.stage2$_DFF_P_",
+  "u_ras_egress.busy_hold\\[0\\]$_DFFE_PP0P_",
+  "u_ras_egress.busy_hold\\[1\\]$_DFFE_PP0P_",
+  "u_ras_egress.busy_hold\\[2\\]$_DFFE_PP0P_",
+  "u_ras_egress.fifo_live_seen$_DFF_PP0_",
+  "u_ras_egress.u_busy_sync.stage1$_DFF_PP0_",
+  "u_ras_egress.u_busy_sync.stage2$_DFF_PP0_",
+  # Flops of the patched RTL, each on its neighbour's clock leaf
+  "u_ahb_regs.okay_open$_DFFE_PP0P_",
+  "u_clock_reset.u_port_count_rst.stage1$_DFF_P_",
+  "u_clock_reset.u_port_count_rst.stage2$_DFF_P_",
+  "u_ras_egress.cut_parity$_DFFE_PP0P_",
+  "u_ras_egress.end_toggle$_DFFE_PP0P_",
+  "u_ras_egress.offer_current$_DFFE_PP0P_",
+  "u_ras_egress.settle_count\\[0\\]$_DFFE_PP0P_",
+  "u_ras_egress.settle_count\\[1\\]$_DFFE_PP0P_",
+  "u_ras_egress.settle_count\\[2\\]$_DFFE_PP0P_",
+  "u_ras_egress.u_end_sync.stage1$_DFF_PP0_",
+  "u_ras_egress.u_end_sync.stage2$_DFF_PP0_",
+  "u_ras_egress.u_quiet_sync.stage1$_DFF_PP0_",
+  "u_ras_egress.u_quiet_sync.stage2$_DFF_PP0_",
+  # Flops whose register type changed, under the old and the new name
+  "u_ahb_regs.error_first$_DFFE_PP0P_",
+  "u_ahb_regs.error_first$_DFF_PP0_",
+  "u_ahb_regs.error_second$_DFFE_PP0P_",
+  "u_ahb_regs.error_second$_DFF_PP0_",
+  "u_ahb_regs.write_ctrl$_DFFE_PP0P_",
+  "u_ahb_regs.write_ctrl$_DFF_PP0_",
+  "u_ahb_regs.write_node_id$_DFFE_PP0P_",
+  "u_ahb_regs.write_node_id$_DFF_PP0_",
+  "u_ahb_regs.write_quota$_DFFE_PP0P_",
+  "u_ahb_regs.write_quota$_DFF_PP0_",
+  "u_ahb_regs.write_sweep_interval$_DFFE_PP0P_",
+  "u_ahb_regs.write_sweep_interval$_DFF_PP0_",
+  "u_ahb_regs.write_token_timeout$_DFFE_PP0P_",
+  "u_ahb_regs.write_token_timeout$_DFF_PP0_",
+  "u_ras_egress.started_count\\[0\\]$_DFFE_PP0P_",
+  "u_ras_egress.started_count\\[0\\]$_DFF_PP0_",
+  "u_ras_egress.started_count\\[1\\]$_DFFE_PP0P_",
+  "u_ras_egress.started_count\\[1\\]$_DFF_PP0_",
+  "u_ras_egress.started_count\\[2\\]$_DFFE_PP0P_",
+  "u_ras_egress.started_count\\[2\\]$_DFF_PP0_",
+  "u_ras_egress.started_count\\[3\\]$_DFFE_PP0P_",
+  "u_ras_egress.started_count\\[3\\]$_DFF_PP0_",
+  "u_ras_egress.started_count\\[4\\]$_DFFE_PP0P_",
+  "u_ras_egress.started_count\\[4\\]$_DFF_PP0_",
+  # Resized cells that the legalizer moved
+  "_28751_",
+  "rebuffer27912",
+]
+
+# The ECO's own targets, from the patch's cone analysis before layout (run
+# record eco1-layout): 147 copied cone cells, 13 new flops and 12 flops
+# whose register type changed, which the check counts as added and removed,
+# and up to 80 repair cells, mostly for hrst_n's new fanout of about 40
+# reset pins. 172 cells drive nothing after the patch. A resized cell may
+# move, and every moved cell is listed above.
+[[goal]]
+figure = "cells_added"
+max = 252
+
+[[goal]]
+figure = "cells_removed"
+max = 190
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 2
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
