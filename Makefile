@@ -85,8 +85,10 @@ SIGNOFF_OWN_CHECKS := check-floorplan clock-targets hold-buffers \
 
 # The hold report is one of the steps after the sign-off command, so that
 # an endpoint that it cannot classify does not stop the command.
+# Release 1.1's ECO on that layout follows, with the same command and
+# checks (eco/eco.mk).
 .PHONY: signoff
-signoff: gds $(VIEW_FILES)
+signoff: gds $(VIEW_FILES) eco-gds eco-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) \
 	  2>&1 | tee $(BUILD)/signoff.log; \
@@ -94,6 +96,10 @@ signoff: gds $(VIEW_FILES)
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "==== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "==== $$check FAILED"; }; \
 	done; \
+	signoff run $(ECO_CONFIG) $(if $(RECORD),--record) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) \
+	  2>&1 | tee $(BUILD)/signoff-eco1.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff-eco1.log || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # What CI runs, step by step (.ci/run calls each prerequisite in turn)

@@ -65,3 +65,36 @@ eco-early: $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_CONFIG) --early $(ECO_SYNTH_NETLIST) --out $(BUILD)/signoff-eco1-early
 
 -include eco/layout.mk
+
+# Release 1.1's level in make signoff. The sign-off command judges the
+# ECO's layout, and the project's own checks run with the release's rules
+# on the ECO's build. The inner make takes the ECO's layout as made, so it
+# never reruns the release flow there.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/kayagum_sar_eco1
+ECO_LEVEL = BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
+  FUNC_SDC_FILES="$(ECO_SDC_FILES)" RTL_FILES="$(ECO_RTL_FILES)" \
+  CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_FLOW_STAGE=$(ECO_FLOW)/final.def \
+  -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.gds
+ECO_OWN_CHECKS := eco-check-floorplan clock-targets hold-buffers scan-shift reset-xcheck hold-report lef-readback
+
+.PHONY: eco-check-floorplan eco-own-checks
+
+# The floorplan check counts every cell, so it reads the ECO's layout
+# before fill, as it reads the release's placed layout
+$(eval $(call signature_of,eco_def,$(ECO_FLOW)/eco.odb eco/write_def.tcl))
+$(ECO_FLOW)/eco.def: $(call signature,eco_def)
+	@ECO_DB=$(ECO_FLOW)/eco.odb ECO_DEF=$@ $(PNR) eco/write_def.tcl > $(ECO_FLOW)/logs/eco_def.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/eco_def.log; rm -f $@; exit 1; }
+
+eco-check-floorplan: $(ECO_FLOW)/eco.def
+	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl $<
+
+# Every check runs, and the target fails at the end if one of them failed
+eco-own-checks: $(ECO_FLOW)/final.def eco-views
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "==== $$check on release 1.1"; \
+	  if [ $$check = eco-check-floorplan ]; then level=; else level='$(ECO_LEVEL)'; fi; \
+	  eval $(MAKE) --no-print-directory $$check $$level || { status=1; echo "==== $$check on release 1.1 FAILED"; }; \
+	done; \
+	exit $$status

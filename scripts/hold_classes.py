@@ -13,7 +13,9 @@ PORT_CLASSES = [
     ("rx inputs", ["rx_*"]),
     ("tx outputs", ["tx_*"]),
     ("AXI4-Stream", ["s_axis_*", "m_axis_*"]),
-    ("AHB", ["ahb_*"]),
+    # hrst_n is timed as an AHB input where the bus side leaves reset with
+    # it (release 1.1), and has no hold check elsewhere
+    ("AHB", ["ahb_*", "hrst_n"]),
     ("scan chains", ["scan_in*", "scan_out*"]),
 ]
 
