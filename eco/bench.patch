@@ -1,5 +1,5 @@
 diff --git a/tb/kayagum_sar_tb.sv b/tb/kayagum_sar_tb.sv
-index 63bced0..af466f4 100644
+index 63bced0..56062e0 100644
 --- a/tb/kayagum_sar_tb.sv
 +++ b/tb/kayagum_sar_tb.sv
 @@ -69,6 +69,11 @@ module kayagum_sar_tb;
@@ -22,7 +22,45 @@ index 63bced0..af466f4 100644
      .hsel     (ahb_hsel),
      .haddr    (ahb_haddr),
      .htrans   (ahb_htrans),
-@@ -1149,6 +1155,68 @@ module kayagum_sar_tb;
+@@ -865,9 +871,37 @@ module kayagum_sar_tb;
+     source_always_valid = 0;
+     micro(15.0);
+     drain("buffers");
++
++    // A two-cell packet to each destination on its own, so that every queue
++    // is taken while no other queue is ready. The round robin then has only
++    // that queue to look at, and it must not offer the head just taken again.
++    source_single_cell = 0;
++    source_min_length = CELL_BYTES + 1;
++    source_max_length = 2 * CELL_BYTES;
++    source_always_valid = 1;
++    for (int d = 0; d < 32; d++)
++      send_alone("buffers", 5'(d));
++    drain("buffers, lone queues");
+     check_counters("buffers");
+   endtask
+ 
++  // One packet from s_axis to the given destination, with nothing else in
++  // the segmentation queues, and a wait until its last cell is on the ring
++  task automatic send_alone(string label, logic [4:0] dest);
++    int steps;
++    source_dests.delete();
++    source_dests.push_back(dest);
++    source_run = 1;
++    wait (u_source.offered);
++    source_run = 0;
++    wait (!u_source.offered);
++    for (steps = 0; steps < 200 && seg_outstanding() > 0; steps++)
++      micro(0.1);
++    if (seg_outstanding() > 0)
++      tb_error($sformatf("%s: packet to %0d still in the node after 20 us", label, dest));
++    micro(1.0);
++  endtask
++
+   // Peak load, with a local cell in every slot while the node has cells to send
+   task automatic run_peak();
+     int slots_before;
+@@ -1149,6 +1183,68 @@ module kayagum_sar_tb;
      u_peer.queue_packet(packet);
    endtask
  
@@ -91,7 +129,7 @@ index 63bced0..af466f4 100644
    task automatic run_reset_ring();
      logic [31:0] value;
      bit error;
-@@ -1222,10 +1290,61 @@ module kayagum_sar_tb;
+@@ -1222,10 +1318,61 @@ module kayagum_sar_tb;
      check_counters("reset_ring");
      if (u_sink.packets_cut == 0)
        tb_error("reset_ring: no m_axis packet was closed with tuser[2]");
@@ -153,7 +191,7 @@ index 63bced0..af466f4 100644
      bit error;
      config_t cfg;
      start_reset_traffic();
-@@ -1247,28 +1366,74 @@ module kayagum_sar_tb;
+@@ -1247,28 +1394,74 @@ module kayagum_sar_tb;
        tb_error("reset_h: access during hrst_n answered ERROR");
      micro(5.0);
  
@@ -250,7 +288,7 @@ index 63bced0..af466f4 100644
      micro(5.0);
      configure(node_config(1, 8));
      micro(20.0);
-@@ -1276,6 +1441,20 @@ module kayagum_sar_tb;
+@@ -1276,6 +1469,20 @@ module kayagum_sar_tb;
      check_counters("reset_h");
    endtask
  
@@ -271,7 +309,7 @@ index 63bced0..af466f4 100644
    task automatic run_reset_rx();
      logic [31:0] value;
      bit error;
-@@ -1309,7 +1488,15 @@ module kayagum_sar_tb;
+@@ -1309,7 +1516,15 @@ module kayagum_sar_tb;
    task automatic run_reset_port();
      logic [31:0] value;
      bit error;
@@ -287,7 +325,7 @@ index 63bced0..af466f4 100644
  
      // Stall m_axis inside a packet with complete packets queued behind it, so
      // that the egress FIFO holds their beats when port_rst_n arrives
-@@ -1335,10 +1522,162 @@ module kayagum_sar_tb;
+@@ -1335,10 +1550,162 @@ module kayagum_sar_tb;
        u_ahb.read(REG_ID, value, error);
      join_none
      micro(25.0);
