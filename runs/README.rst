@@ -37,7 +37,7 @@ clock-structure 2  sign-off, three checks         +1.283    0.00      +0.124    
 release-1.0 (1)    SIGNOFF PASS, own scripts      +1.283    0.00      +0.124     0         0      679,103 um2, 45.4% of the L
 release-1.0 (2)    SIGNOFF PASS, --release        +1.283    0.00      +0.124     0         0      679,103 um2, 45.4% of the L
 formal-survivors   unit proofs, RTL only          n/a       n/a       n/a        n/a       n/a    n/a
-bench-eco1         RTL simulation only            n/a       n/a       n/a        n/a       n/a    n/a
+bench-eco1         sign-off, RTL checks only      n/a       n/a       n/a        n/a       n/a    n/a
 bench-fin-wants    RTL simulation only            n/a       n/a       n/a        n/a       n/a    n/a
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
@@ -59,8 +59,9 @@ lef-readback made no layout. It read the abstract of the signoff-freeze
 bench-relock ran only the sign-off checks that need no layout (lock,
 design, bench, mutants and coverage), so it has no layout figures.
 formal-survivors ran only formal jobs on RTL units, so it has none either.
-bench-eco1 ran only the bench, on release 1.0's RTL and on the patched
-copy of release 1.1.
+bench-eco1 ran the bench on release 1.0's RTL and on the patched copy of
+release 1.1, and then the sign-off checks that need no layout on the
+patched copy.
 
 The eco-hold rows are a scratch build with hold_margin_ns at -0.1 ns,
 before and after the ECO stage, judged by sign-off's routing, antenna,

@@ -103,8 +103,9 @@ before``.
 Not covered
 -----------
 
-* The four-state simulator, the gate-level runs and the sign-off
-  command's mutants and coverage were not run on the patched copy.
+* The four-state simulator and the gate-level runs were not run on the
+  patched copy. The sign-off command's mutants and coverage were run
+  later, as described under Mutant 10 below.
 * Transfers right after hrst_n falls, while the slave is not yet in
   reset, and ERROR transfers sampled at the first edge after it rises.
 * A read whose address phase ends a write to the same register (the
@@ -117,3 +118,76 @@ Not covered
 * On 1.0 a packet is sent again only in a narrow phase of cycle 0, so
   that check depends on where the resets land. The other checks of the
   run fail on 1.0 as well.
+
+Mutant 10
+---------
+
+The sign-off command's mutant check on the patched copy found mutant 10
+surviving. It removes the term that keeps segmentation queue 19 out of
+the round robin while its own head is on offer (line 240 of seg_queues in
+the patched copy, in the logic of ``ready``). When that queue is taken
+and no other queue is ready, the round robin offers the head just taken
+once more, and the cell goes onto the ring twice. Release 1.0's bench
+caught it in buffers::
+
+   ERROR at 159002.692 ns: inserted cell to 19 class 1 seq 0 matches no packet taken on s_axis
+
+Neither the RTL change nor a weaker check lets it through. The check
+that fired is unchanged, and the release 1.0 bench still catches the
+mutant on the patched RTL, with the same line at the same time. What
+moved is the traffic. The MAC model now holds ``tready`` low while
+port_rst_n is asserted and skips its random draw in those cycles. The
+pin is low at the start of every run, so every later draw of every run
+is shifted. In buffers the segmentation buffer then fills 112 ns earlier
+(``tready fell`` at 19209.7 ns instead of 19321.7 ns), and the one-beat
+sweep no longer happens to leave queue 19 as the only ready queue when
+it is taken. A scratch copy of the patched bench that draws the number
+and then forces ``tready`` low gave 19321.7 ns and the 1.0 error line
+again. Only the two sweeps of buffers send to destination 19, and both
+keep most queues busy, so the catch in 1.0 was a matter of timing.
+
+We did not go back to the old draw, because the next change to the
+number of draws would lose the mutant again. buffers now ends, after its
+drain, with one packet of 57 to 112 bytes to each of the 32 destinations
+in turn. Each is sent alone and the bench waits until the model has seen
+its last cell on the ring, for at most 20 us. Every queue is therefore
+taken twice with no other queue ready, once with a second cell behind
+its head and once with its last cell. The model's existing checks of
+sequence number, position and payload fail on a head sent twice. No
+check was changed, and the traffic of the runs up to that point is the
+same as before, so every other mutant sees the same runs.
+
+The hand mutant was a scratch copy of the patched RTL in which the term
+is dropped for queue 19 only, built without the RTL's assertions so that
+the bench's own checks decide. With them, an assertion on the free list
+of seg_queues stops the run first, at 234094 ns. The sign-off command's
+line for the mutant, from its run of buffers::
+
+   ERROR at 235374.116 ns: inserted cell 1 of packet 1644 (source 7, dest 19, class 1, 112 bytes):  seq 5 (expected 6) first 1 (expected 0) last 0 (expected 1) payload CRC ccfe (expected 5df8) payload differs
+   ERROR at 235534.111 ns: inserted cell to 19 class 1 seq 6 matches no packet taken on s_axis
+
+=================================  ====================  ====================
+Run                                Before                After
+=================================  ====================  ====================
+all 10, patched RTL (eco-sim)      pass, 13.2 s          pass, 11.3 s
+buffers, simulated time            212 us                265 us
+buffers, hand mutant               pass                  FAIL, 2 errors
+sign-off mutants                   10 survives           10 caught (buffers)
+sign-off survivors                 10, 16, 25, 27, 93    16, 25, 27, 93
+sign-off lock to coverage          not run               PASS, 5 checks
+=================================  ====================  ====================
+
+The eco-sim time before the change is that of run bench-fin-wants. The
+sign-off command ran lock, design, bench, mutants and coverage on the
+patched copy in 7 min 52 s with four cores, and its ten bench runs took
+11.3 s together. The sign-off rows before the change come from an
+earlier run of the command on the patched copy, which may predate the
+sweep of run bench-fin-wants, so its run times are not compared.
+
+Not settled
+~~~~~~~~~~~
+
+* Mutants 16, 25, 27 and 93 still survive. 27 and 93 are discussed in run
+  bench-fin-wants, and 16 and 25 were not looked at.
+* The new sequence was not run in the four-state simulator or on a
+  netlist.
