@@ -77,7 +77,7 @@ ECO_LEVEL = BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SD
   -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.gds
 ECO_OWN_CHECKS := eco-check-floorplan clock-targets hold-buffers scan-shift reset-xcheck hold-report lef-readback
 
-.PHONY: eco-check-floorplan eco-own-checks
+.PHONY: eco-check-floorplan eco-own-checks eco-prove test-eco-prove
 
 # The floorplan check counts every cell, so it reads the ECO's layout
 # before fill, as it reads the release's placed layout
@@ -98,3 +98,22 @@ eco-own-checks: $(ECO_FLOW)/final.def eco-views
 	  eval $(MAKE) --no-print-directory $$check $$level || { status=1; echo "==== $$check on release 1.1 FAILED"; }; \
 	done; \
 	exit $$status
+
+# The ECO's final netlist against the patched RTL. The patch is found by
+# random simulation, so only this proof shows that it is complete.
+eco-prove: $(ECO_FLOW)/final.def $(ECO_SYNTH_NETLIST)
+	$(call prove_equal,$(ECO_FLOW)/final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_BUILD)/eq-final)
+
+# The bad case must fail: one copied NAND gate of the final netlist made a NOR
+ECO_PROVE_BAD := $(ECO_BUILD)/prove-bad
+test-eco-prove: $(ECO_FLOW)/final.def $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(ECO_PROVE_BAD)
+	@awk '!done && /^ *sky130_fd_sc_hd__nand2_1 $(ECO_PREFIX)/ { sub(/nand2_1/, "nor2_1"); done = 1 } { print }' \
+	  $(ECO_FLOW)/final.v > $(ECO_PROVE_BAD)/final.v
+	@! cmp -s $(ECO_FLOW)/final.v $(ECO_PROVE_BAD)/final.v || { echo "test-eco-prove: no copied NAND gate to change"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-prove ECO_FLOW=$(ECO_PROVE_BAD) -o $(ECO_PROVE_BAD)/final.def \
+	    > $(ECO_PROVE_BAD).log 2>&1; then \
+	  echo "eco-prove passed a netlist with a changed gate"; exit 1; fi
+	@grep -q "^equiv: FAIL, not equivalent" $(ECO_PROVE_BAD).log \
+	  || { echo "eco-prove failed for another reason"; tail -5 $(ECO_PROVE_BAD).log; exit 1; }
+	@echo "eco-prove: the bad netlist failed as expected"

@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-from logic import Simulator, signature
+from logic import Simulator, Supports, signature
 from netlist import Netlist, read_liberty, register_base
 
 FLOP_DATA_PINS = ("D", "DE", "RESET_B", "SET_B")
@@ -72,6 +72,11 @@ class Patch:
         simulator = Simulator(args.seed)
         self.values1 = simulator.run(self.n1)
         self.valuesd = simulator.run(self.d0)
+        supports = Supports()
+        support1 = supports.run(self.n1)
+        supports.run(self.d0)
+        only_new = supports.only_in(self.n1, self.d0)
+        self.new_leaves = {net for net, found in support1.items() if found & only_new}
         self.r0 = self.n0.registers()
         self.r1 = self.n1.registers()
         self.rd = self.d0.registers()
@@ -148,7 +153,9 @@ class Patch:
             return reference
         # Constants come from a tie cell of their own beside the patch,
         # rather than from a tie net that may lie anywhere
-        found = self.existing.get(signature(self.values1[net]))
+        found = None
+        if net not in self.new_leaves:
+            found = self.existing.get(signature(self.values1[net]))
         constant = not self.values1[net].any() or not (~self.values1[net]).any()
         name, pin = self.n1.drivers[net]
         master, pins = self.n1.insts[name]
@@ -192,7 +199,8 @@ class Patch:
                 if pin not in pins1:
                     continue
                 same = (cell_type(master0) == cell_type(master1) and pin in pinsd
-                        and signature(self.valuesd[pinsd[pin]]) == signature(self.values1[pins1[pin]]))
+                        and signature(self.valuesd[pinsd[pin]]) == signature(self.values1[pins1[pin]])
+                        and pins1[pin] not in self.new_leaves)
                 if not same:
                     changed.append((base, db_name(self.d0, inst), pin, pins1[pin]))
             if clock_key(self.n0, pins0["CLK"]) != clock_key(self.n1, pins1["CLK"]):
@@ -201,7 +209,7 @@ class Patch:
         for port, direction in sorted(self.n1.ports.items()):
             if direction != "output" or port.startswith(SCAN_OUTPUT + "["):
                 continue
-            if signature(self.valuesd[port]) == signature(self.values1[port]):
+            if signature(self.valuesd[port]) == signature(self.values1[port]) and port not in self.new_leaves:
                 continue
             name, pin = self.d0.drivers[port]
             if not is_buffer(self.d0.insts[name][0]):
@@ -215,7 +223,7 @@ class Patch:
             for pin, net in sorted(pins.items()):
                 if self.n1.pin_direction(master, pin) == "output" or pin.startswith("clk"):
                     continue
-                if signature(self.valuesd[pinsd[pin]]) != signature(self.values1[net]):
+                if signature(self.valuesd[pinsd[pin]]) != signature(self.values1[net]) or net in self.new_leaves:
                     changed.append((name, db_name(self.d0, name), pin, net))
         return changed, clock_moves, retyped, renamed
 

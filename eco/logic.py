@@ -74,3 +74,59 @@ class Simulator:
 
 def signature(words):
     return words.tobytes()
+
+
+class Supports:
+    """The leaves that each net depends on, as a bit set over leaf keys
+    shared between netlists. A net that depends on a leaf that the other
+    netlist lacks, such as a new register, is never taken for one of its
+    nets, even with the same random values: a condition that random values
+    rarely meet, such as a wide AND with new registers, would otherwise hide
+    the change."""
+
+    def __init__(self):
+        self.bits = {}
+        self.seen = {}
+
+    def bit(self, key):
+        if key not in self.bits:
+            self.bits[key] = 1 << len(self.bits)
+        return self.bits[key]
+
+    def only_in(self, netlist, other):
+        """Bits of the leaves that netlist has and other lacks"""
+        mask = 0
+        for key in self.seen[id(netlist)] - self.seen[id(other)]:
+            mask |= self.bits[key]
+        return mask
+
+    def run(self, netlist):
+        sets = {}
+        seen = self.seen.setdefault(id(netlist), set())
+        for start in list(netlist.drivers) + list(netlist.loads):
+            if start in sets:
+                continue
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in sets:
+                    stack.pop()
+                    continue
+                if netlist.is_leaf(net):
+                    key = netlist.leaf_key(net)
+                    seen.add(key)
+                    sets[net] = self.bit(key)
+                    stack.pop()
+                    continue
+                name, _ = netlist.drivers[net]
+                inputs = [input_net for _, input_net in netlist.input_pins(name)]
+                missing = [item for item in inputs if item not in sets]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                found = 0
+                for item in inputs:
+                    found |= sets[item]
+                sets[net] = found
+                stack.pop()
+        return sets

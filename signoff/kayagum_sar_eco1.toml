@@ -164,7 +164,10 @@ except = [
   # Gates that drive nothing after the patch
   "_20449_",
   "_21199_",
+  "_22916_",
+  "_23014_",
   "_23017_",
+  "_24331_",
   "_24370_",
   "_24371_",
   "_24372_",
@@ -173,10 +176,12 @@ except = [
   "_24568_",
   "_24569_",
   "_24710_",
+  "_24809_",
   "_24861_",
   "_24862_",
   "_25956_",
   "_25967_",
+  "_25971_",
   "_25972_",
   "_25973_",
   "_25974_",
@@ -186,10 +191,12 @@ except = [
   "_25982_",
   "_25985_",
   "_25986_",
+  "_25987_",
   "_25988_",
   "_25989_",
   "_25990_",
   "_25991_",
+  "_26008_",
   "_26009_",
   "_26010_",
   "_26011_",
@@ -215,8 +222,10 @@ except = [
   "_37293_",
   "_37297_",
   "_37298_",
+  "_37300_",
   "_37301_",
   "_37302_",
+  "_37320_",
   "_37321_",
   "_37322_",
   "_37323_",
@@ -250,6 +259,7 @@ except = [
   "_37368_",
   "_37369_",
   "_37370_",
+  "_37373_",
   "_37374_",
   "_37375_",
   "_37377_",
@@ -285,6 +295,8 @@ except = [
   "load_slew40187",
   "load_slew40677",
   "load_slew41785",
+  "rebuffer15289",
+  "rebuffer15905",
   "rebuffer16994",
   "rebuffer16995",
   "rebuffer2246",
@@ -294,6 +306,7 @@ except = [
   "rebuffer24252",
   "rebuffer24253",
   "rebuffer24320",
+  "rebuffer27642",
   "rebuffer28118",
   "rebuffer28456",
   "rebuffer30536",
@@ -307,8 +320,10 @@ except = [
   "rebuffer36504",
   "rebuffer42416",
   "rebuffer43212",
+  "rebuffer43814",
   "rebuffer43815",
   "rebuffer45511",
+  "rebuffer6149",
   "rebuffer6210",
   "rebuffer6280",
   "rebuffer6320",
@@ -321,8 +336,10 @@ except = [
   "remap44317",
   "remap44318",
   "remap44321",
+  "remap44330",
   "remap44342",
   "remap44343",
+  "remap44453",
   "remap44914",
   "remap44988",
   "remap45007",
@@ -380,18 +397,19 @@ except = [
 ]
 
 # The ECO's own targets, from the patch's cone analysis before layout (run
-# record eco1-layout): 147 copied cone cells, 13 new flops and 12 flops
+# record eco1-layout): 167 copied cone cells, 13 new flops and 12 flops
 # whose register type changed, which the check counts as added and removed,
 # and up to 80 repair cells, mostly for hrst_n's new fanout of about 40
-# reset pins. 172 cells drive nothing after the patch. A resized cell may
-# move, and every moved cell is listed above.
+# reset pins. The patch leaves 181 cells driving nothing, and 8 flops are
+# gone from the patched RTL. A resized cell may move, and every moved cell
+# is listed above.
 [[goal]]
 figure = "cells_added"
-max = 252
+max = 272
 
 [[goal]]
 figure = "cells_removed"
-max = 190
+max = 205
 
 [[goal]]
 figure = "cells_resized"
@@ -403,4 +421,4 @@ max = 2
 
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 900
