@@ -125,6 +125,11 @@ set start_count [llength [[ord::get_db_block] getInsts]]
 # or above hold repair also pads the ends that meet hold narrowly. On one
 # routed layout that took 843 buffers, against 135 just under zero.
 set eco_hold_margin_ns -0.001
+# Sign-off's extraction read three repaired nets of a functional ECO up to
+# 5 ps over the 0.5 ns slew limit that this timer met exactly, so design
+# repair keeps a small margin below the limits
+set eco_slew_margin_pct 3
+set eco_cap_margin_pct 3
 set eco_rounds 3
 set round 0
 foreach {layer adjustment} $route_layer_adjustments {
@@ -141,7 +146,7 @@ while {[total $misses] > 0 && $round < $eco_rounds} {
   }
 
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
   repair_timing -setup -setup_margin 0
   set before [lmap inst [$block getInsts] {$inst getName}]
   repair_timing -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent $hold_buffer_percent
