@@ -85,3 +85,15 @@ technology LEF and compares it with the DEF, and
 scripts failing on bad inputs. Each session of the views and of the hold
 report loads the whole layout, so they run one at a time with the
 THREADS of the place-and-route tool (``make views THREADS=2``).
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's layout (Integration notes, section
+Changes in release 1.1), and its views are the same set under
+build/eco/views/, with the same file names. ``make eco-views`` builds
+release 1.0's layout first if needed, then the ECO's layout
+(``make eco-layout``) and its views, with the same view scripts and the
+patched copy's constraints. Release 1.0's views stay under build/views/.
+The abstract, the pins and the clock latencies are those of release 1.0,
+since the ECO keeps the outline, every pin and the clock trees.
