@@ -95,5 +95,7 @@ build/eco/views/, with the same file names. ``make eco-views`` builds
 release 1.0's layout first if needed, then the ECO's layout
 (``make eco-layout``) and its views, with the same view scripts and the
 patched copy's constraints. Release 1.0's views stay under build/views/.
-The abstract, the pins and the clock latencies are those of release 1.0,
-since the ECO keeps the outline, every pin and the clock trees.
+The abstract and the pins are those of release 1.0, since the ECO keeps
+the outline, every pin and the clock trees. The clock latencies move only
+where new flops load a leaf of a tree, by up to 0.06 ns (run record
+eco1-layout).
