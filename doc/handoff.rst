@@ -97,5 +97,5 @@ release 1.0's layout first if needed, then the ECO's layout
 patched copy's constraints. Release 1.0's views stay under build/views/.
 The abstract and the pins are those of release 1.0, since the ECO keeps
 the outline, every pin and the clock trees. The clock latencies move only
-where new flops load a leaf of a tree, by up to 0.06 ns (run record
+where new flops load a leaf of a tree, by up to 0.114 ns on one port_clk leaf (run record
 eco1-layout).

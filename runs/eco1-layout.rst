@@ -102,6 +102,9 @@ Not checked here
 The patch is found by random simulation, so only the proofs show that it
 is complete. ``make signoff`` runs both. The ECO's hold report and clock
 targets come from the flow's timer. The largest insertion delay grew from
-3.160 to 3.220 ns (port_clk, shift, ss), because the three new port_clk
-flops load one leaf of the tree. That is inside the specification's 3.5 ns
-but above the 3.2 ns that the plan aims at.
+3.160 to 3.220 ns (port_clk, shift, ss), because the five new port_clk
+flops load three leaves of the tree. The latest port_clk sink moved from
+3.106 to 3.220 ns, the port_clk skew from 0.074 to 0.187 ns and its sink
+slew from 0.123 to 0.262 ns. That is inside the specification's 3.5 ns and
+0.6 ns, but above the 3.2 ns that the plan aims at. A new leaf buffer
+would change the clock tree, which the frozen check keeps.
