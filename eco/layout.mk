@@ -8,7 +8,8 @@ ECO_START_NETLIST := $(FLOW_BUILD)/final.v
 ECO_START_CHAINS := $(FLOW_BUILD)/scan_chains.tsv
 ECO_PATCH := $(ECO_WORK)/patch.tcl
 ECO_SCRIPTS := eco/eco_lib.tcl $(FLOW_SCRIPTS)
-ECO_SDC_FILES := $(ECO_FUNC_SDC) $(wildcard $(ECO_BUILD)/constraints/environment.sdc $(ECO_BUILD)/constraints/*.tcl)
+# Named from the frozen constraints, since the copy may not exist yet
+ECO_SDC_FILES := $(ECO_FUNC_SDC) $(addprefix $(ECO_BUILD)/,$(wildcard constraints/environment.sdc constraints/*.tcl))
 ECO_LIBERTY := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 .PHONY: eco-patch eco-layout eco-gds eco-views eco-summary eco-scan-shift
