@@ -39,6 +39,9 @@ release-1.0 (2)    SIGNOFF PASS, --release        +1.283    0.00      +0.124    
 formal-survivors   unit proofs, RTL only          n/a       n/a       n/a        n/a       n/a    n/a
 bench-eco1         sign-off, RTL checks only      n/a       n/a       n/a        n/a       n/a    n/a
 bench-fin-wants    RTL simulation only            n/a       n/a       n/a        n/a       n/a    n/a
+eco1-layout (1)    sign-off FAIL, equiv           +1.283    0.00      +0.118     n/a       0      679,610 um2 (sign-off figure)
+eco1-layout (2)    sign-off FAIL, electrical      +1.283    0.00      +0.118     n/a       n/a    n/a
+eco1-layout (3)    sign-off, five checks          +1.283    0.00      +0.118     n/a       n/a    n/a
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -62,6 +65,10 @@ formal-survivors ran only formal jobs on RTL units, so it has none either.
 bench-eco1 ran the bench on release 1.0's RTL and on the patched copy of
 release 1.1, and then the sign-off checks that need no layout on the
 patched copy.
+The eco1-layout rows are the functional ECO of release 1.1 on release
+1.0's routed layout, judged by sign-off. The ECO routes only the nets
+that it touches, so it has no overflow figure, and the second run was
+stopped after its electrical check failed.
 
 The eco-hold rows are a scratch build with hold_margin_ns at -0.1 ns,
 before and after the ECO stage, judged by sign-off's routing, antenna,
