@@ -15,3 +15,19 @@ kayagum_sar,setup_slack_ns,1.28321
 kayagum_sar,synth_cells,31801
 kayagum_sar,timed_endpoints,61456
 kayagum_sar,wire_length_um,4.03074e+06
+kayagum_sar_eco1,bench_egress_bits_per_clock,64
+kayagum_sar_eco1,bench_ingress_bits_per_clock,64
+kayagum_sar_eco1,bench_transit_cycles,3
+kayagum_sar_eco1,cell_area_um2,679641
+kayagum_sar_eco1,core_area_um2,1.01691e+07
+kayagum_sar_eco1,die_area_um2,1.057e+07
+kayagum_sar_eco1,excepted_endpoints,13100
+kayagum_sar_eco1,exceptions,25
+kayagum_sar_eco1,hold_slack_ns,0.117839
+kayagum_sar_eco1,max_delays_ns,88.333
+kayagum_sar_eco1,period_ns,13.333
+kayagum_sar_eco1,power_mw,122.319
+kayagum_sar_eco1,setup_slack_ns,1.28321
+kayagum_sar_eco1,synth_cells,32076
+kayagum_sar_eco1,timed_endpoints,61485
+kayagum_sar_eco1,wire_length_um,4.05831e+06
