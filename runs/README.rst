@@ -42,6 +42,8 @@ bench-fin-wants    RTL simulation only            n/a       n/a       n/a       
 eco1-layout (1)    sign-off FAIL, equiv           +1.283    0.00      +0.118     n/a       0      679,610 um2 (sign-off figure)
 eco1-layout (2)    sign-off FAIL, electrical      +1.283    0.00      +0.118     n/a       n/a    n/a
 eco1-layout (3)    sign-off, five checks          +1.283    0.00      +0.118     n/a       n/a    n/a
+release-1.1 (1)    SIGNOFF PASS, both levels      +1.283    0.00      +0.119     n/a       0      679,641 um2, 45.4% of the L
+release-1.1 (2)    SIGNOFF PASS, --release        +1.283    0.00      +0.119     n/a       0      679,641 um2, 45.4% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -69,6 +71,8 @@ The eco1-layout rows are the functional ECO of release 1.1 on release
 1.0's routed layout, judged by sign-off. The ECO routes only the nets
 that it touches, so it has no overflow figure, and the second run was
 stopped after its electrical check failed.
+The release-1.1 rows give release 1.1's level. In the same first run
+release 1.0's level gave the figures of release-1.0 again.
 
 The eco-hold rows are a scratch build with hold_margin_ns at -0.1 ns,
 before and after the ECO stage, judged by sign-off's routing, antenna,
