@@ -220,3 +220,14 @@ from the register nearest the mean ring_clk arrival, but they can pick
 different registers, about 0.1 ns apart in latency at ff. The port hold
 figures here therefore carry about 0.1 ns of uncertainty in either
 direction, and the lower one is shown.
+
+Release 1.1
+-----------
+
+The ECO of release 1.1 added no hold buffer and removed one that only
+served a removed gate, so 1,262 remain (1.19%). Sign-off reads hold at
+ff as +0.119 ns, 5 ps below release 1.0, on the scan link from the new
+flop u_ras_egress.u_quiet_sync.stage1 into the beat FIFO (run record
+release-1.1). ``make eco-views`` writes release 1.1's two hold reports
+under build/eco/views/, by the same classes. The class AHB now includes
+the hrst_n pin, whose release is timed as an AHB input.
