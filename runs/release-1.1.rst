@@ -75,7 +75,7 @@ Its report.json gives the verdict PASS with release true and no check
 left out. It took 36 minutes on 8 cores.
 
 A fresh-clone run of .ci/run on 9eb57c2, whose only later changes are
-documents, passed 19 of 19 steps in about 13 minutes, the patched copy's
+documents, passed 19 of 19 steps in about 10 minutes, the patched copy's
 bench with mutants and coverage, synthesis, proof and early check
 included.
 
