@@ -21,18 +21,24 @@ eco-copy: $(ECO_DESIGN)
 
 $(eval $(call signature_of,eco_copy,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk))
 $(ECO_DESIGN): $(call signature,eco_copy)
-	@echo "eco: copy of the frozen sources with $(ECO_PATCHES) in $(ECO_BUILD)"
-	@rm -rf $(addprefix $(ECO_BUILD)/,rtl tb model constraints tests design.json)
-	@mkdir -p $(ECO_BUILD)
-	@cp -r rtl tb model constraints tests $(ECO_BUILD)/
-	@cp design.json $(ECO_BUILD)/design.frozen.json
-	@cp design.json $(ECO_BUILD)/design.patched.json
-	@for patch in $(ECO_PATCHES); do \
+	$(call copy_patched,$(ECO_BUILD),$(ECO_PATCHES))
+
+# The frozen sources copied to a folder and patched there, as a recipe:
+# $(call copy_patched,FOLDER,PATCHES)
+define copy_patched
+	@echo "copy of the frozen sources with $(2) in $(1)"
+	@rm -rf $(addprefix $(1)/,rtl tb model constraints tests design.json)
+	@mkdir -p $(1)
+	@cp -r rtl tb model constraints tests $(1)/
+	@cp design.json $(1)/design.frozen.json
+	@cp design.json $(1)/design.patched.json
+	@for patch in $(2); do \
 	  sed 's|^\([-+][-+][-+] [ab]/\)design\.json|\1design.patched.json|' $$patch \
-	    | patch -p1 -s -d $(ECO_BUILD) --no-backup-if-mismatch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	    | patch -p1 -s -d $(1) --no-backup-if-mismatch || { echo "copy: $$patch does not apply"; exit 1; }; \
 	done
-	@python3 eco/copy_design.py $(ECO_BUILD)/design.patched.json $(ECO_BUILD) > $@.new
-	@mv $@.new $@
+	@python3 eco/copy_design.py $(1)/design.patched.json $(1) > $(1)/design.json.new
+	@mv $(1)/design.json.new $(1)/design.json
+endef
 
 # Bench runs on the patched RTL, in the copy's folder with the copy's
 # bench fragment

@@ -2,6 +2,8 @@
 
 BUILD ?= build
 FLOW_DIR := flow/kayagum_sar
+# A grade's block folder runs the base folder's stages with settings of its own
+BASE_FLOW_DIR := flow/kayagum_sar
 FLOW_BUILD := $(BUILD)/flow
 FLOW_STAGES := floorplan pdn scan place chains legalize
 ROUTE_STAGES := clock repair groute route eco final
@@ -11,7 +13,8 @@ ROUTE_STAGES := clock repair groute route eco final
 FLOW_HOOKS ?= tools/hooks
 HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-FLOW_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl $(wildcard flow/lib/*.tcl) $(HOOK_FILES)
+FLOW_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl $(wildcard flow/lib/*.tcl) $(HOOK_FILES) \
+  $(if $(filter-out $(BASE_FLOW_DIR),$(FLOW_DIR)),$(wildcard $(BASE_FLOW_DIR)/*.tcl))
 SYNTH_NETLIST ?= build/synth/kayagum_sar.v
 FUNC_SDC ?= constraints/func.sdc
 FUNC_SDC_FILES := $(FUNC_SDC) $(wildcard constraints/environment.sdc constraints/*.tcl)
@@ -149,13 +152,16 @@ $(FLOW_BUILD)/final.gds: $(call signature,gds)
 	  > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 	@tail -3 $(FLOW_BUILD)/logs/gds.log
 
+# The base folder's settings, then a grade's own
+FLOORPLAN_SETTINGS := --settings $(BASE_FLOW_DIR)/settings.tcl $(if $(filter-out $(BASE_FLOW_DIR),$(FLOW_DIR)),--settings $(FLOW_DIR)/settings.tcl)
+
 check-floorplan: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl $<
+	python3 scripts/check_floorplan.py $(FLOORPLAN_SETTINGS) $<
 
 # The bad case must fail, and on the checks that it was made to break
 test-check-floorplan:
 	@mkdir -p $(FLOW_BUILD)
-	@if python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl \
+	@if python3 scripts/check_floorplan.py $(FLOORPLAN_SETTINGS) \
 	    tests/cases/floorplan_bad.def > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@for check in utilization quarter pins orientation channels chains layers; do \

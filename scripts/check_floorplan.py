@@ -515,11 +515,14 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings files, each later one overriding the earlier")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and SRAMs)")
     options = parser.parse_args()
 
-    settings = read_settings(options.settings)
+    settings = {}
+    for path in options.settings:
+        settings.update(read_settings(path))
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
     lefs = options.lef or [
         os.path.join(kit, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef"),

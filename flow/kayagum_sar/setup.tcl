@@ -1,4 +1,9 @@
 # Kayagum-SAR: paths and views shared by every stage
+
+# A grade's block folder has run this setup already, with its own settings
+if {[info exists ::grade_settings]} {
+  return
+}
 set design kayagum_sar
 set flow_dir [file normalize [file dirname [info script]]]
 source $flow_dir/settings.tcl
