@@ -457,3 +457,125 @@ and not counted, because the reset clears the counter. (Release 1.0
 could count a packet that had closed in the four ring_clk cycles before
 the reset.) TOKEN_SEEN is set when
 a token has passed the node since ring_rst_n.
+
+90 MHz grade
+------------
+
+The 90 MHz grade is release 1.1's node with ring_clk and rx_clk at 90 MHz
+instead of 75 MHz. It is hardened as a level of its own,
+``kayagum_sar_90``, and this section calls the 75 MHz level the base
+grade. Everything above holds for the grade, except the clock rates, the
+port budgets and the times that follow from them, which are given here.
+
+Clocks
+~~~~~~
+
+========  =========  ===========  =============================================
+Clock     Frequency  Period (ns)  Source
+========  =========  ===========  =============================================
+ring_clk  90 MHz     11.111       chip clock generator
+hclk      45 MHz     22.222       ring_clk divided by 2, rising edges aligned
+rx_clk    90 MHz     11.111       forwarded by the deserializer
+port_clk  62.5 MHz   16.0         MAC, as in the base grade
+scan_clk  20 MHz     50.0         tester, as in the base grade
+========  =========  ===========  =============================================
+
+The grade has the same two modes, func and shift, the same 16 scan
+chains, and clock gating in every domain.
+
+Port budgets
+~~~~~~~~~~~~
+
+The receive window is given against the forwarded rx_clk at the pin. The
+other budgets count from the mean clock arrival at the block's port
+registers, as in the base grade. The table gives the input and output
+delays in ns in func mode.
+
+=====================  ========  ==============  ==============  ===========
+Ports                  Clock     In max, min     Out max, min    Base grade
+                                                                 max
+=====================  ========  ==============  ==============  ===========
+rx_data, rx_start      rx_clk    3.917, 0.6                      4.7
+tx_data, tx_start      ring_clk                  4.417, -0.5     5.3
+s_axis_*, m_axis_*     port_clk  7.2, 1.0        7.2, 0.0        7.2
+ahb_*, hrst_n          hclk      11.083, 0.0     11.083, 0.0     13.3
+=====================  ========  ==============  ==============  ===========
+
+The ring and AHB maximums keep the share of the period that they had at
+75 MHz, so 4.7 ns becomes 4.7 x 75/90 = 3.917 ns, 5.3 ns becomes 4.417
+ns and 13.3 ns becomes 11.083 ns. The minimums belong to the neighbours
+(the deserializer's 0.6 ns and the serializer's 0.5 ns of hold) and do
+not scale. AXI4-Stream keeps its budgets, because port_clk is the MAC's
+and does not change. hrst_n rises synchronously to hclk, as required
+since release 1.1, and has the AHB input budget. In shift mode the port
+budgets are those of the base grade, because scan_clk runs at 20 MHz in
+both grades.
+
+Other targets
+~~~~~~~~~~~~~
+
+The other targets are those of release 1.0.
+
+==================================  ==================================================
+Target                              Limit
+==================================  ==================================================
+Setup at ss, 5% OCV                 slack >= 0, with 3% of each period as setup
+                                    uncertainty (0.333 ns on ring_clk and rx_clk,
+                                    0.667 ns on hclk, 0.48 ns on port_clk)
+Hold at ss, tt and ff, both modes   slack >= 0, with 50 ps of uncertainty
+Hold buffers                        under 8% of standard-cell area
+Clock skew                          0.6 ns in each domain
+Insertion delay                     3.5 ns at most
+ring_clk against hclk latency       within 0.3 ns
+Static IR drop                      under 3% on each rail, at 6 mW per SRAM macro
+Node transit                        5 ring_clk cycles at most
+Sustained rate                      64 bits per port_clk cycle each way
+Slot access decision                one ring_clk cycle
+Context update                      within one slot
+==================================  ==================================================
+
+The 6 mW per macro is the base grade's 5 mW scaled with the clock.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline, the ports, the pins and their order are those of release
+1.1 (Integration notes, sections Outline and Pins), so the chip can take
+either grade's abstract in the same place. The grade has its own
+placement and clock trees, so its clock latencies and Liberty views
+differ from release 1.1's. The chip must balance its trees against the
+grade's own latencies, which come with the grade's hand-off views.
+
+Behaviour
+~~~~~~~~~
+
+At the ports the grade behaves as release 1.1 does, cycle for cycle,
+because its RTL is release 1.1's.
+
+Times
+~~~~~
+
+Every count in this specification stays the same count in the grade, so
+an interval that is counted in ring_clk cycles or slots lasts 75/90 of
+its time in the base grade. A slot is four ring_clk cycles, 44.444 ns,
+and the ring carries 22.5 M slots/s instead of 18.75 M. The table gives
+the longer intervals at the reset values of TOKEN_TIMEOUT (4) and
+SWEEP_INTERVAL (256).
+
+==========================================  ======================  ==========  ==========
+Interval                                    Count                   75 MHz      90 MHz
+==========================================  ======================  ==========  ==========
+Token removal after ring_rst_n or enable    4096 slots              218.4 us    182.0 us
+Token timeout before R is measured          4096 slots              218.4 us    182.0 us
+Token timeout once R is measured            4 x R slots             R x 213 ns  R x 178 ns
+Token removal after an early token          2 x R slots             R x 107 ns  R x 89 ns
+Sweep step                                  256 ring_clk cycles     3.413 us    2.844 us
+Sweep of all 128 contexts                   32,768 ring_clk cycles  436.9 us    364.1 us
+==========================================  ======================  ==========  ==========
+
+The same applies to the other counts in ring_clk or hclk cycles, such as
+the reset widths and the wait of an AHB transfer after hrst_n (section
+Resets). Counts in port_clk cycles keep their times. The slot rate is now
+above the 20.8 M cells/s of 24-byte packets, but the sustained rate is
+still given for packets of 25 bytes or longer, which the bench's workload
+uses (section Sustained rate).

@@ -407,3 +407,149 @@ Assertions
 The RTL's assertions are guarded so that they stay quiet until their
 module's reset has been seen asserted, because a synchronizer that
 starts at 1 from a random state releases a module that was never reset.
+
+90 MHz grade
+------------
+
+The 90 MHz grade is release 1.1's function with ring_clk and rx_clk at
+90 MHz, hardened as a level of its own, ``kayagum_sar_90``. Its clocks,
+port budgets and targets are in the interface specification (section 90
+MHz grade). It keeps release 1.1's outline and pins, so that the chip
+can take either grade in the same place, and it gets its own placement,
+clock trees and routing. The frozen RTL, bench, constraints and scripts
+stay as they are, and grade90/ holds the grade's patch and make rules.
+
+Sources
+~~~~~~~
+
+make copies the frozen sources to build/grade90/ and applies there
+eco/rtl.patch, eco/constraints.patch and eco/bench.patch, which give
+release 1.1, and then grade90/grade.patch. The grade's patch sets the
+clocks, setup uncertainties, port budgets and crossing bounds in the
+functional constraints, and the periods and the block folder in the
+design description. The shift constraints are release 1.1's.
+
+The bench is locked and runs as it is at the grade's ring period. The
+sign-off command adds +period_ns=11.111 from the design description's
+first clock, and the bench derives hclk and rx_clk from that period,
+while port_clk stays at 16 ns.
+
+Release 1.1's worst setup slack at ss is +1.283 ns (run record
+release-1.1), and at placement the worst paths were ring_clk's (run
+record place-tx-pins). The grade takes 2.222 ns from every ring_clk
+cycle and gives back 0.067 ns of uncertainty, so a one-cycle ring_clk
+path with that slack would miss by about 0.87 ns on release 1.1's
+layout. Synthesis and repair at the grade's periods work
+on these paths, and the timing report of the grade's first layout
+decides whether the RTL must change.
+
+An RTL change for speed is a patch of its own, grade90/rtl.patch, which
+make applies after the others when it exists. It must keep the function
+and keep node transit within 5 cycles, for which two stages are in
+reserve (section Units). Where every register stays, the grade's RTL is
+proved equivalent to release 1.1's. Where a register moves or is added,
+the locked bench at 90 MHz shows the function instead.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis runs the frozen script on the grade's copy with the grade's
+functional constraints, so it maps for the 90 MHz periods. The cell count
+must stay under the locked ceiling of 70,000 standard cells, against
+32,076 for release 1.1. The netlist is proved equivalent to the grade's
+RTL, as at the other levels.
+
+Layout
+~~~~~~
+
+The grade has a block folder of its own, flow/kayagum_sar_90, on the flow
+library in flow/lib/. Its setup runs the base grade's setup and then the grade's own
+settings, and each stage runs the base grade's stage script unless the
+grade has its own. The folder therefore holds only what differs, which at
+the start is nothing, and the layout is built under build/grade90/flow.
+
+The floorplan keeps release 1.1's outline, a bounding box of 3,500 x
+3,020 um with the 1,750 x 1,510 um notch, and its pins. The grade leaves
+cell_area_um2 at the figure of the RTL freeze, so the floorplan derives
+the same outline, and the pins follow the same settings. Macro places and
+channels follow the data flow as in the base grade (section Floorplan).
+A netlist that grows for speed must still keep the legalized utilization
+of the L inside the 40% to 50% band of the floorplan check. At 50% the
+7.53 mm2 core takes 3.77 mm2, which leaves about 1.03 mm2 for standard
+cells after the macros (2.66 mm2) and the taps (0.07 mm2), against 0.63
+mm2 at freeze. Placement, clock trees, routing and repair are new.
+
+Clocks
+~~~~~~
+
+The clock plan is the base grade's (section Clocks and hold), with the
+same roots, inverter trees, clock gates and hclk delay line, and we again
+aim at an insertion delay of no more than 3.2 ns. The ring ports show
+what the shorter period leaves. The transmit budget counts from the mean
+ring_clk arrival at the block's registers, so a tx register at the mean
+latency has the period less the setup uncertainty and 4.417 ns from its
+clock pin to the pin, and a register later than the mean loses the
+difference. The receive window is given against rx_clk at the pin, so the
+path from the pin to its register has the period less the setup
+uncertainty and 3.917 ns, plus rx_clk's own insertion delay L_rx. L_rx
+helps setup there and adds as much to the hold repair of the rx inputs.
+
+=====================================  =================  =================
+Path, before OCV                       75 MHz             90 MHz
+=====================================  =================  =================
+tx register clock pin to pin, setup    7.633 ns           6.361 ns
+tx register clock pin to pin, hold     0.55 ns at least   0.55 ns at least
+rx pin to register, setup              8.233 ns + L_rx    6.861 ns + L_rx
+rx pin to register, hold               L_rx - 0.55 ns     L_rx - 0.55 ns
+                                       at least           at least
+SRAM read, falling edge to register    6.667 ns           5.556 ns
+=====================================  =================  =================
+
+The rx figures leave out the register's own setup and hold times. With
+the base grade's rx_clk tree (1.98 ns mean at ss, Integration notes,
+section Clocks) the receive path has about 8.84 ns. Hold is unchanged,
+because the minimums and the hold uncertainty do not scale.
+
+The latency does not come out of the block's own ring budgets, but we
+keep the 3.2 ns aim for three reasons. OCV takes 5% of each clock path
+that launch and capture do not share, up to 0.16 ns on each side at 3.2
+ns, now out of a shorter period. A deeper rx_clk tree costs hold buffers
+on all 129 rx inputs. The chip balances its own trees against the
+block's insertion delay, so a deeper tree moves its balance points away
+from those of release 1.1.
+
+The SRAMs give read data after the falling edge, so the macro's output
+delay, the wire and the setup of the register behind it share half a
+cycle, 5.556 ns at 90 MHz. The macros' typical Liberty gives 0.38 to 0.53
+ns from the falling edge to dout1, which leaves most of the half cycle to
+the wire, but the figure rests on the typical view alone. The macro clock
+pins stay on the register tree at the latency of the flops around them.
+
+Crossings
+~~~~~~~~~
+
+Every crossing keeps its scheme. Gray pointers and level signals pass
+two-flop sync_cells, FIFO and elastic-buffer words are read only once a
+synchronized pointer shows them written, and each domain's reset passes
+its own reset_sync, except at the AHB slave's bus side, which leaves
+reset with the hrst_n pin since release 1.1. The crossing bounds in the
+functional constraints become 11.111 ns, the shorter period of each
+pair, and so does the bound on the three asynchronous resets. The settle count of release 1.1 rests
+on that bound being one ring_clk cycle, which still holds, so five cycles
+still cover the port-reset counts. A sync_cell's first stage on ring_clk
+now has about 11.1 ns instead of 13.3 ns to resolve, less its own delay
+and the second stage's setup. MTBF is not computed, in either grade,
+because the kit gives no metastability data for its flops.
+
+Sign-off
+~~~~~~~~
+
+The grade is signed off as the level kayagum_sar_90, with the grade's
+locked limits. Its [frozen] table starts from release 1.1's final DEF
+and keeps ports, pins, pin order and outline, but not placement or clock
+trees. ``make signoff`` builds and signs off the three levels in turn
+(kayagum_sar, kayagum_sar_eco1 and kayagum_sar_90) and runs the
+project's own checks on each final layout. For the grade it also
+compares the grade's abstract with release 1.1's, which must have the
+same pins, layers and shapes. There are no layout figures of the grade
+yet.
