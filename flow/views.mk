@@ -140,7 +140,13 @@ test-hold-report:
 	    || { echo "hold report missed the fault: $$fault"; cat $(HOLD_WORK)/bad.log; exit 1; }; \
 	done
 	@grep -q "^hold report: 3 endpoints fit no class" $(HOLD_WORK)/bad.log
-	@echo "hold report: bad case failed as expected"
+	@if python3 scripts/hold_classes.py --session func:ss:$(HOLD_BAD) --chains $(HOLD_BAD).chains.tsv \
+	    --liberty $(VIEW_LIB_ff) --report $(HOLD_WORK)/bad.rpt --buffers $(HOLD_WORK)/bad_buffers.rpt \
+	    > $(HOLD_WORK)/bad_ss.log 2>&1; then \
+	  echo "hold report read an ss session without setup slack"; exit 1; fi
+	@grep -q "no column setup_slack_ns, setup_period_ns" $(HOLD_WORK)/bad_ss.log \
+	  || { echo "hold report failed the ss session for another reason"; cat $(HOLD_WORK)/bad_ss.log; exit 1; }
+	@echo "hold report: bad cases failed as expected"
 
 # The abstract read back in OpenROAD with the kit's technology LEF, against
 # the final DEF

@@ -28,6 +28,10 @@ ESTIMATES = {"into the SRAMs", "out of the SRAMs"}
 
 NEAR_NS = 0.1
 
+# A hold buffer fights setup where the worst setup path through it at ss
+# has less than this share of its capture clock's period as slack
+FIGHT_SHARE = 0.1
+
 
 class Unclassified(Exception):
     pass
@@ -130,6 +134,32 @@ def table(headings, rows, widths=None):
     return "\n".join(lines)
 
 
+def fighting_buffers(sessions, class_of_buffer):
+    """Report lines on the hold buffers whose worst setup path at ss has under FIGHT_SHARE of the period."""
+    lines = []
+    for mode, corner, _, buffers, _ in sessions:
+        if corner != "ss":
+            continue
+        fighting = []
+        for row in buffers:
+            if row["setup_slack_ns"] == "-":
+                continue
+            slack = float(row["setup_slack_ns"])
+            period = float(row["setup_period_ns"])
+            if slack < FIGHT_SHARE * period:
+                fighting.append((slack, period, row["buffer"], class_of_buffer.get(row["buffer"], "-")))
+        counts = {}
+        for _, _, _, name in fighting:
+            counts[name] = counts.get(name, 0) + 1
+        lines += ["", "%s at ss: %d of %d hold buffers sit on paths with under %d%% of the period as setup slack"
+                  % (mode, len(fighting), len(buffers), round(100 * FIGHT_SHARE)), ""]
+        if fighting:
+            rows = [[name, count] for name, count in sorted(counts.items(), key=lambda item: -item[1])]
+            lines += [table(["Class", "Buffers"], rows), ""]
+            lines += ["%+.3f ns of %.3f  %s  (%s)" % item for item in sorted(fighting)[:20]]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--session", action="append", required=True, metavar="MODE:CORNER:PREFIX",
@@ -150,7 +180,10 @@ def main():
             mode, corner, prefix = text.split(":", 2)
             endpoints = read_tsv(prefix + ".endpoints.tsv", ["endpoint", "endpoint_kind", "endpoint_master", "startpoint",
                                                               "startpoint_kind", "launch_clock", "capture_clock", "slack_ns"])
-            buffers = read_tsv(prefix + ".buffers.tsv", ["buffer", "master", "area_um2", "endpoints"])
+            columns = ["buffer", "master", "area_um2", "endpoints"]
+            if corner == "ss":
+                columns += ["setup_slack_ns", "setup_period_ns"]
+            buffers = read_tsv(prefix + ".buffers.tsv", columns)
             cells = read_tsv(prefix + ".cells.tsv", ["standard_cell_area_um2"])
             if not endpoints:
                 raise ValueError("%s.endpoints.tsv: no endpoints" % prefix)
@@ -216,6 +249,7 @@ def main():
     standard = max(area for _, _, _, _, area in sessions)
     groups = {}
     seen = set()
+    class_of_buffer = {}
     for _, _, _, buffers, _ in sessions:
         for row in buffers:
             if row["buffer"] in seen:
@@ -228,6 +262,7 @@ def main():
                 binding = "%s, %s" % (corner, modes[0] if len(modes) == 1 else "both modes")
             else:
                 name, binding = "no hold check", "-"
+            class_of_buffer[row["buffer"]] = name
             group = groups.setdefault(name, {"count": 0, "area": 0.0, "binding": {}})
             group["count"] += 1
             group["area"] += float(row["area_um2"])
@@ -252,6 +287,7 @@ def main():
               "output reaches, over both modes and all corners. Share of %.0f um2 of standard cells, against a" % standard,
               "budget of %.1f%%. The last column counts the buffers by the corner and mode of that least slack." % args.limit, "",
               table(["Class", "Buffers", "Area (um2)", "Share (%)", "Least slack at"], rows)]
+    lines += fighting_buffers(sessions, class_of_buffer)
     with open(args.buffers, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -78,9 +78,10 @@ close $channel
 puts "Hold endpoints: [dict size $seen] in $::env(HOLD_MODE) at $corner"
 
 # Hold buffers and the endpoints in the fanout of each. Standard-cell area
-# leaves out fill, taps and macros.
+# leaves out fill, taps and macros. At ss each buffer also gets the worst
+# setup path through it, to find the buffers on paths that fight setup.
 set channel [open $out.buffers.tsv w]
-puts $channel [join {buffer master area_um2 endpoints} "\t"]
+puts $channel [join {buffer master area_um2 endpoints setup_slack_ns setup_period_ns} "\t"]
 set cell_area 0.0
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -103,7 +104,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     error "Hold buffer [$inst getName] has [llength $outputs] outputs"
   }
   set reached [lmap pin [get_fanout -from $outputs -endpoints_only] {get_full_name $pin}]
-  puts $channel [join [list [$inst getName] [$master getName] [format %.4f $area] [join $reached " "]] "\t"]
+  set setup_slack -
+  set setup_period -
+  if {$corner eq "ss"} {
+    set setup_paths [find_timing_paths -path_delay max -through $outputs -group_path_count 1]
+    if {[llength $setup_paths]} {
+      set path [lindex $setup_paths 0]
+      set clock [get_property $path endpoint_clock]
+      if {$clock ne "" && $clock ne "NULL"} {
+        set setup_slack [format %.4f [get_property $path slack]]
+        set setup_period [format %.3f [get_property $clock period]]
+      }
+    }
+  }
+  puts $channel [join [list [$inst getName] [$master getName] [format %.4f $area] [join $reached " "] \
+    $setup_slack $setup_period] "\t"]
   incr count
 }
 close $channel
