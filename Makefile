@@ -14,7 +14,8 @@ help:
 	@echo "make place       flow through global placement"
 	@echo "make ci          what CI runs"
 	@echo "make hold-report hold slack and hold buffers by class of path, into build/views"
-	@echo "make signoff     every level from a clean checkout to GDS, and sign-off"
+	@echo "make signoff     every level from a clean checkout to GDS, and sign-off (LEVEL=NAME for one)"
+	@echo "make grade-views the 90 MHz grade's layout and hand-off views, in build/grade90"
 	@echo "make formal      formal proofs on the units of the sign-off survivors (outside CI)"
 
 # Lint with blackbox stand-ins for the kit cells and macros
@@ -59,6 +60,7 @@ include formal/formal.mk
 -include flow/flow.mk
 -include flow/views.mk
 include eco/eco.mk
+include grade90/grade90.mk
 
 # Sign-off command runs, each in its own folder
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -74,35 +76,62 @@ early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff-early
 
 # Every level from a clean checkout to GDS and the hand-off views, then the
-# sign-off command and the project's own checks on the final layout. Every
+# sign-off command and the project's own checks on each final layout. Every
 # step runs, and the target fails at the end if one of them failed.
-# RECORD=1 writes the run's figures to runs/signoff.csv.
+# RECORD=1 writes the run's figures to runs/signoff.csv, and LEVEL=NAME
+# runs one level alone. Release 1.1's ECO (eco/eco.mk) starts from release
+# 1.0's layout, and the 90 MHz grade (grade90/grade90.mk) compares its
+# abstract with release 1.1's, so a level builds the layouts that it needs.
+SIGNOFF_LEVELS := $(DESIGN) kayagum_sar_eco1 kayagum_sar_90
+LEVEL ?= $(SIGNOFF_LEVELS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 FINAL_NETLIST_CHECKS := CHECK_NETLIST=$(BUILD)/flow/final.v CHECK_FLOW_STAGE=$(BUILD)/flow/final.def
 SIGNOFF_OWN_CHECKS := check-floorplan clock-targets hold-buffers \
   "scan-shift $(FINAL_NETLIST_CHECKS)" "reset-xcheck $(FINAL_NETLIST_CHECKS)" hold-report lef-readback
 
-# The hold report is one of the steps after the sign-off command, so that
-# an endpoint that it cannot classify does not stop the command.
-# Release 1.1's ECO on that layout follows, with the same command and
-# checks (eco/eco.mk).
-.PHONY: signoff
-signoff: gds $(VIEW_FILES) eco-gds eco-views
+LEVEL_BUILDS_$(DESIGN) := gds $(VIEW_FILES)
+LEVEL_BUILDS_kayagum_sar_eco1 := eco-gds eco-views
+LEVEL_BUILDS_kayagum_sar_90 := grade-gds grade-views eco-views
+
+# The sign-off command on one level, with its log, as a recipe line:
+# $(call signoff_level,CONFIG,OUT,LOG); it leaves status=1 unless the
+# verdict is SIGNOFF PASS
+signoff_level = signoff run $(1) $(if $(RECORD),--record) -j $(SIGNOFF_CORES) --out $(2) 2>&1 | tee $(3); \
+  grep -q '^SIGNOFF PASS' $(3) || status=1
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff: $(foreach level,$(LEVEL),$(LEVEL_BUILDS_$(level)))
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) \
-	  2>&1 | tee $(BUILD)/signoff.log; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || status=1; \
+	for level in $(LEVEL); do \
+	  $(MAKE) --no-print-directory signoff-$$level || { status=1; echo "==== level $$level FAILED"; }; \
+	done; \
+	exit $$status
+
+# The hold report is one of the steps after the sign-off command, so that
+# an endpoint that it cannot classify does not stop the command
+signoff-$(DESIGN):
+	@status=0; \
+	$(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/signoff.log); \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "==== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "==== $$check FAILED"; }; \
 	done; \
-	signoff run $(ECO_CONFIG) $(if $(RECORD),--record) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) \
-	  2>&1 | tee $(BUILD)/signoff-eco1.log; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff-eco1.log || status=1; \
+	exit $$status
+
+signoff-kayagum_sar_eco1:
+	@status=0; \
+	$(call signoff_level,$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(BUILD)/signoff-eco1.log); \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+signoff-kayagum_sar_90:
+	@status=0; \
+	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),$(BUILD)/signoff-grade90.log); \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
 # What CI runs, step by step (.ci/run calls each prerequisite in turn)
 .PHONY: ci
 ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad \
-  test-clock-targets test-hold-buffers test-hold-report eco-bench eco-synth eco-equiv eco-early
+  test-clock-targets test-hold-buffers test-hold-report eco-bench eco-synth eco-equiv eco-early \
+  grade-bench grade-synth grade-equiv grade-early test-compare-abstracts

@@ -448,3 +448,51 @@ proc split_clock_nets {domains limit} {
   }
   puts "Clock nets split: $index"
 }
+
+# Leaf nets that reach only register clock pins, all of them more than a
+# limit ahead of their domain's mean latency, get a clock buffer between
+# their driver and their loads. The tree builder can leave a whole branch
+# early where it balances gated against free branches.
+proc delay_early_leaves {clock buffer limit} {
+  estimate_parasitics -placement
+  set mean [mean_register_latency $clock]
+  set latest [dict create]
+  set register_pins [dict create]
+  foreach pin [get_pins [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]] {
+    dict set register_pins [get_full_name $pin] 1
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival >= 1e9} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $latest $net] || $arrival > [dict get $latest $net]} {
+      dict set latest $net $arrival
+    }
+  }
+
+  set block [ord::get_db_block]
+  set index 0
+  dict for {net arrival} $latest {
+    if {$arrival > $mean - $limit} {
+      continue
+    }
+    set db_net [$block findNet $net]
+    set driver [$db_net getFirstOutput]
+    set registers_only 1
+    foreach iterm [$db_net getITerms] {
+      set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isInputSignal] && ![dict exists $register_pins $name]} {
+        set registers_only 0
+      }
+    }
+    if {$driver eq "NULL" || !$registers_only} {
+      continue
+    }
+    lassign [inst_center [$driver getInst]] x y
+    insert_buffer -net [get_nets $net] -buffer_cell $buffer -buffer_name ${clock}_early_$index \
+      -net_name ${clock}_early_net_$index -location [list [microns $x] [microns $y]]
+    incr index
+  }
+  puts [format "%s: %d leaf nets more than %.2f ns ahead of the mean %.3f ns got a delay buffer" \
+    $clock $index $limit $mean]
+}

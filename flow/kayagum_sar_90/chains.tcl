@@ -1,0 +1,3 @@
+# Kayagum-SAR 90 MHz grade: scan chains and incremental placement, as in the base grade
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $base_flow_dir chains.tcl]
