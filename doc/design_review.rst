@@ -265,3 +265,106 @@ the fix now in the plan and the patch.
        and the plan lists both. The second reset_sync of ring_rst_n on
        port_clk stays, because no ring-only reset existed there.
      - ECO figures in the run record
+
+90 MHz grade review
+-------------------
+
+The 90 MHz grade (plan and interface specification, sections 90 MHz
+grade) was given to one reviewer who had no part in it, with the
+requirements, the grade's sections and the plan. The rows below are its
+findings and what we decided on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade's ring receive, ring transmit and AHB maximum delays
+       (3.917, 4.417 and 11.083 ns) keep the share of the period that they
+       had at 75 MHz. The block's own budgets are then easier than with
+       the base figures of 4.7, 5.3 and 13.3 ns. A tx register has
+       6.361 ns to the pin instead of 5.478 ns, an rx input 6.861 ns
+       instead of 6.078 ns plus the rx_clk insertion, and the AHB ports
+       10.472 ns instead of 8.255 ns.
+     - reported serious
+     - None to the limits, which hold the grade's specification. The
+       integration notes (section 90 MHz grade) now give the scaled
+       maximums as what the neighbours must meet at 90 MHz. The grade's
+       layout was also timed at ss with the base maximums in place of the
+       scaled ones, and it meets them too.
+     - run record grade90-layout (section Base port budgets). With the
+       base maximums at ss the worst slack is +3.776 ns on the rx inputs,
+       +1.506 ns on the tx outputs, +4.157 ns on the AHB inputs and
+       +5.526 ns on the AHB outputs
+   * - G2
+     - The plan allowed a speed patch that adds pipeline stages, although
+       the specification promises release 1.1's behaviour cycle for cycle.
+       Nothing checked the slot access decision in one cycle or the
+       context update within one slot.
+     - minor
+     - No RTL change was needed, because the first layout met timing at
+       sign-off (run records grade90-baseline and grade90-layout). The
+       grade's RTL is release 1.1's and transit stays 3 cycles. The plan
+       now also asks of any later speed patch that transit stays as it is
+       unless the specification and the integration notes change with
+       it, and that the decision and the context update keep their
+       targets.
+     - bench_transit_cycles = 3 at 90 MHz in the sign-off bench run, and
+       the proof of the grade's netlist against its RTL
+   * - G3
+     - hrst_n's budget is not in the locked limits, since the pattern
+       ahb_* does not match it.
+     - minor
+     - The grade's sign-off configuration gives hrst_n a func-mode input
+       budget of 0 to 11.083 ns against hclk, as release 1.1's gives it
+       13.3 ns.
+     - the sign-off sdc and slack checks of kayagum_sar_90
+   * - G4
+     - The plan's SRAM half-cycle row left out the 0.333 ns of setup
+       uncertainty, and no duty cycle was specified for ring_clk, although
+       each 1% of duty error costs 0.111 ns at 90 MHz.
+     - minor
+     - The plan's row now gives 5.222 ns instead of 5.556 ns, which leaves
+       4.694 ns after the slowest falling-edge-to-dout1 delay of the
+       typical Liberty (0.529 ns). The integration notes ask for a 50%
+       duty cycle and give the cost of any error.
+     - the sign-off setup check at ss on the SRAM read paths (estimates,
+       typical-only SRAM view)
+   * - G5
+     - The plan gave no IR-drop estimate for the grade.
+     - minor
+     - The plan quotes release 1.1's drop and the grade's sign-off figure.
+     - the sign-off ir check of kayagum_sar_90
+   * - G6
+     - The integration notes did not say that the whole ring must run at
+       one rate. A 90 MHz node fed by a 75 MHz neighbour gets 5 words in 6
+       read cycles and slips continually. The SerDes runs at 128 x 90 MHz
+       = 11.52 Gb/s, and the ID register reads the same in both grades.
+     - minor
+     - The integration notes state that every node and SerDes of a ring
+       runs at the grade's rate and that the grades never share a ring.
+       They also state that the ID register is the same in both grades,
+       so software cannot tell them apart.
+     - documentation only
+   * - G7
+     - Some figures of the base plan were left over from the first
+       outline: the band between the arrays, the distance from the inner
+       corner, the west pin count and the utilization.
+     - minor
+     - The first three are recomputed from the frozen outline and the
+       layout and corrected in the plan. The utilization figures agree
+       with the floorplan check at the freeze and stay, and the grade's
+       own figure is added.
+     - the floorplan check in CI
+
+The reviewer also checked the following and found no fault: the settle
+count of the port-reset counts (the crossing bound is still one ring_clk
+cycle), the word timing of the elastic buffer, the recomputed figures,
+the sustained rate, the SRAMs' minimum period and pulse width, shift
+mode, the cell ceiling, and MTBF, which cannot be computed without
+metastability data that the kit does not give.

@@ -231,3 +231,89 @@ flop u_ras_egress.u_quiet_sync.stage1 into the beat FIFO (run record
 release-1.1). ``make eco-views`` writes release 1.1's two hold reports
 under build/eco/views/, by the same classes. The class AHB now includes
 the hrst_n pin, whose release is timed as an AHB input.
+
+90 MHz grade
+------------
+
+The 90 MHz grade has its own placement, clock trees and hold repair, and
+its two hold reports are written by the same script and classes under
+build/grade90/views/. The tables below come from ``make grade-views`` on
+the grade's layout of the current commit, 2b522ab, built from a clean
+checkout (layout of 09:40 UTC, reported at 09:42 UTC on 2026-12-23). The
+working build's reports of the same final DEF agree to the digit, and the
+release run repeats them. Endpoints are counted at ff, and the last
+column counts endpoints under 0.1 ns at ff (none at ss or tt). No class
+has a negative slack.
+
+Functional mode:
+
+=========================  =========  ========  ========  ========  =========
+Class                      Endpoints  ss (ns)   tt (ns)   ff (ns)   Under 0.1
+=========================  =========  ========  ========  ========  =========
+ring_clk to hclk           17         +0.731    +0.395    +0.247    0
+hclk to ring_clk           13         +1.937    +0.677    +0.311    0
+into the SRAMs (est.)      516        +0.382    +0.147    +0.071    3
+out of the SRAMs (est.)    290        +6.132    +5.889    +5.793    0
+scan chains                11,993     +0.424    +0.176    +0.070    97
+rx inputs                  129        +0.330    +0.277    +0.318    0
+tx outputs                 129        +1.863    +0.675    +0.281    0
+AXI4-Stream                723        +0.840    +0.427    +0.275    0
+AHB                        101        +0.458    +0.190    +0.079    13
+inside ring_clk            14,322     +0.418    +0.181    +0.063    89
+inside hclk                70         +0.434    +0.261    +0.165    0
+inside rx_clk              2,118      +0.390    +0.209    +0.133    0
+inside port_clk            271        +0.590    +0.287    +0.166    0
+=========================  =========  ========  ========  ========  =========
+
+Shift mode:
+
+=========================  =========  ========  ========  ========  =========
+Class                      Endpoints  ss (ns)   tt (ns)   ff (ns)   Under 0.1
+=========================  =========  ========  ========  ========  =========
+ring_clk to hclk           0          excepted  excepted  excepted  0
+hclk to ring_clk           0          excepted  excepted  excepted  0
+into the SRAMs (est.)      516        +0.382    +0.147    +0.071    3
+out of the SRAMs (est.)    290        +25.541   +25.315   +25.228   0
+scan chains                12,008     +0.424    +0.176    +0.070    97
+rx inputs                  129        +1.964    +1.188    +0.945    0
+tx outputs                 129        +1.863    +0.675    +0.281    0
+AXI4-Stream                723        +0.840    +0.427    +0.275    0
+AHB                        109        +0.511    +0.218    +0.097    2
+inside ring_clk            9,870      +0.418    +0.181    +0.063    89
+inside hclk                3          +0.720    +0.316    +0.170    0
+inside rx_clk              2,091      +0.526    +0.270    +0.153    0
+inside port_clk            136        +0.726    +0.318    +0.172    0
+=========================  =========  ========  ========  ========  =========
+
+At ff the tightest paths are inside ring_clk (+0.063 ns, from
+u_context.ev_seq_drop into u_dest_counters), the scan link into
+u_slot_access.slot_crc_fix[4] (+0.070 ns), din0 of u_ras_context (+0.071
+ns, an estimate) and ahb_hwdata[2] (+0.079 ns). Sign-off reads hold at
+ff as +0.120 ns in both modes, on the scan link into
+u_ras_egress.taken_known (run record grade90-layout).
+
+The hold buffers are counted as in section Hold buffers:
+
+=========================  =======  ==========  =========  ===============================
+Class                      Buffers  Area (um2)  Share (%)  Least slack at
+=========================  =======  ==========  =========  ===============================
+scan chains                509      3,800       0.549      ff, both modes
+rx inputs                  309      2,703       0.390      ff (291), tt (18), func
+tx outputs                 270      2,534       0.366      ff, both modes
+inside ring_clk            163      911         0.132      ff, both modes (157) or func (6)
+AHB                        8        59          0.008      ff, func
+into the SRAMs (est.)      6        23          0.003      ff, both modes
+inside rx_clk              1        9           0.001      ff, func
+All hold buffers           1,266    10,037      1.45       budget 8%
+=========================  =======  ==========  =========  ===============================
+
+The share is of the grade's 692,190 um2 of standard cells, against 1.19%
+for release 1.1. Unlike the base grade, the grade has buffers on the SRAM
+inputs (6) and many more inside ring_clk (163 against 10 in release
+1.0).
+
+At the shorter period a hold buffer must not eat into a path's setup
+margin. The buffers report counts the buffers on paths with under 10% of
+the period as setup slack at ss, and at func ss that is 0 of the 1,266
+(0 in shift as well). The hold buffers sit on port, scan and SRAM paths
+and on short paths inside ring_clk, all with plenty of setup slack.

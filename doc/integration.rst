@@ -240,6 +240,94 @@ what its fix needs.
 - The reset of ``ready_next_ok`` in ras_context. Every reader qualifies
   it with ``ready_nonempty``.
 
+90 MHz grade
+------------
+
+The 90 MHz grade, level ``kayagum_sar_90``, is release 1.1's node with
+ring_clk and rx_clk at 11.111 ns and hclk at 22.222 ns. port_clk stays at
+16 ns and scan_clk at 50 ns. The grade has its own placement, clock trees
+and routing, and the interface specification (section 90 MHz grade)
+gives its rates, budgets and times.
+
+The whole ring
+~~~~~~~~~~~~~~
+
+Every node and every SerDes of a ring must run at the grade's rate, so
+the two grades never share a ring. A 90 MHz node fed by a 75 MHz
+neighbour gets 5 words for every 6 that it reads, so its elastic buffer
+runs dry and it slips continually. At 90 MHz each ring link carries 128 x
+90 MHz = 11.52 Gb/s.
+
+The ID register reads 0x4B530001 in both grades, so software cannot tell
+the grades apart from the block.
+
+Outline, pins and supply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the pins, their order and layers, and the supply rings are
+those of release 1.1 (sections Outline, Pins and Supply), so either grade
+drops into the same place on the chip. The grade's static IR drop at
+sign-off is 1.03% on VGND and 0.92% on VPWR, with 6 mW taken for each
+SRAM macro, against 3%.
+
+Neighbours' budgets
+~~~~~~~~~~~~~~~~~~~
+
+The ring and AHB maximums keep the share of the period that they had at
+75 MHz. These are what the deserializer, the serializer and the AHB
+master must meet at 90 MHz.
+
+=====================  ========  =============================================  =========  =========
+Ports                  Clock     The neighbour must                             75 MHz     90 MHz
+=====================  ========  =============================================  =========  =========
+rx_data, rx_start      rx_clk    drive them valid at most this long after       4.7 ns     3.917 ns
+                                 rx_clk at the pin
+tx_data, tx_start      ring_clk  take at most this for its wire and setup       5.3 ns     4.417 ns
+ahb_* inputs, hrst_n   hclk      drive them valid at most this long after hclk  13.3 ns    11.083 ns
+ahb_* outputs          hclk      take at most this for its wire and setup       13.3 ns    11.083 ns
+=====================  ========  =============================================  =========  =========
+
+The minimums do not scale. The receive window becomes 0.6 to 3.917 ns
+after rx_clk, the serializer still gets 0.5 ns of hold on the tx outputs,
+and hrst_n must still rise synchronously to hclk. AXI4-Stream keeps its
+7.2 ns each way, because port_clk is the MAC's and does not change. The
+grade's layout also meets the 75 MHz maximums at ss (run record
+grade90-layout), but only the 90 MHz figures are promised.
+
+Duty cycle
+~~~~~~~~~~
+
+ring_clk must have a 50% duty cycle. No tolerance is specified, and the
+constraints assume exactly 50%. The SRAMs give read data after the
+falling edge, so the read path to its register has half a cycle less the
+setup uncertainty, 5.222 ns, and every 1% of duty error takes 0.111 ns
+from it.
+
+Clocks
+~~~~~~
+
+The grade's trees follow the plan of release 1.1, with four clkbuf_4
+delay cells ahead of the hclk mux instead of five. The chip's clock tree
+must balance against the grade's own latencies below, not release 1.1's.
+They are in ns from extraction with the kit's rules for each corner, as
+in section Clocks, without OCV derates.
+
+==========  =====  ==============  ==============  ==============
+Clock       Mode   ss mean / max   tt mean / max   ff mean / max
+==========  =====  ==============  ==============  ==============
+ring_clk    func   2.973 / 3.272   1.684 / 1.833   1.158 / 1.259
+hclk        func   2.884 / 2.935   1.583 / 1.607   1.068 / 1.082
+rx_clk      func   1.975 / 2.027   1.097 / 1.138   0.749 / 0.791
+port_clk    func   1.844 / 1.869   1.028 / 1.062   0.702 / 0.741
+ring_clk    shift  3.033 / 3.332   1.717 / 1.866   1.180 / 1.281
+hclk        shift  2.361 / 2.412   1.314 / 1.338   0.894 / 0.909
+rx_clk      shift  3.041 / 3.092   1.704 / 1.745   1.153 / 1.195
+port_clk    shift  2.985 / 3.011   1.669 / 1.702   1.130 / 1.168
+==========  =====  ==============  ==============  ==============
+
+The grade's hand-off views are under build/grade90/views/, with the file
+names of release 1.1's (Hand-off views, section 90 MHz grade).
+
 Hand-off views
 --------------
 

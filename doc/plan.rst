@@ -122,8 +122,10 @@ end of the flow.
 A 2 x 2 array with 60 um channels between its macros and to the core
 edges takes 60 + 683.1 + 60 + 683.1 + 60 = 1,546 um by 60 + 416.5 + 60 +
 416.5 + 60 = 1,013 um. The segmentation array sits in the south-west
-corner and the reassembly array in the north-west corner, which leaves a
-band of 814 um between them for the port logic and the 166 west pins.
+corner and the reassembly array in the north-west corner. In the frozen
+floorplan their macros stand 1,032 um apart, which leaves a band of 912 um
+between the two arrays' channels for the port logic and the 167 west
+pins.
 The two 256x32 macros sit in the west half of the north-east quarter by
 the inner corner, next to the queue and context logic. Macros are
 allowed in R0, MX, MY and R180 only, so their met4 supply pins stay
@@ -155,8 +157,8 @@ Clocks and hold
 ---------------
 
 ring_clk, hclk and scan_clk enter by the inner corner, which is the
-middle of the bounding box and about 3,070 um (Manhattan) from the far
-corners. The 20 macro clock pins hang on the register tree at the
+middle of the bounding box and 1,750 + 1,510 = 3,260 um (Manhattan) from
+the far corners. The 20 macro clock pins hang on the register tree at the
 latency of the flops around them, because an early macro clock turns
 every address and data pin into a hold repair. hclk is built to the same
 latency as ring_clk, within 0.3 ns at every corner. rx_clk serves only
@@ -438,17 +440,28 @@ Release 1.1's worst setup slack at ss is +1.283 ns (run record
 release-1.1), and at placement the worst paths were ring_clk's (run
 record place-tx-pins). The grade takes 2.222 ns from every ring_clk
 cycle and gives back 0.067 ns of uncertainty, so a one-cycle ring_clk
-path with that slack would miss by about 0.87 ns on release 1.1's
-layout. Synthesis and repair at the grade's periods work
-on these paths, and the timing report of the grade's first layout
-decides whether the RTL must change.
+path with that slack misses by about 0.87 ns on release 1.1's layout
+(run record grade90-baseline). Synthesis and repair at the grade's
+periods worked on these paths, and the grade's first layout met timing
+at sign-off with no RTL change (run record grade90-layout). The grade's
+RTL is therefore release 1.1's, and node transit stays at three ring_clk
+cycles.
 
-An RTL change for speed is a patch of its own, grade90/rtl.patch, which
-make applies after the others when it exists. It must keep the function
-and keep node transit within 5 cycles, for which two stages are in
-reserve (section Units). Where every register stays, the grade's RTL is
-proved equivalent to release 1.1's. Where a register moves or is added,
-the locked bench at 90 MHz shows the function instead.
+A later RTL change for speed would be a patch of its own,
+grade90/rtl.patch, which make applies after the others when it exists.
+It must keep the function and the following targets:
+
+* Node transit stays at three cycles, because the specification promises
+  release 1.1's behaviour cycle for cycle. A patch that spends one of the
+  two stages in reserve (section Units) must change the interface
+  specification and the integration notes with it.
+* The slot access decision still resolves in one ring_clk cycle.
+* The context update still completes within one slot.
+
+Where every register stays, the grade's RTL is proved equivalent to
+release 1.1's. Where a register moves or is added, the locked bench at 90
+MHz shows the function instead, and its transit figure shows the
+transit.
 
 Synthesis
 ~~~~~~~~~
@@ -477,7 +490,14 @@ A netlist that grows for speed must still keep the legalized utilization
 of the L inside the 40% to 50% band of the floorplan check. At 50% the
 7.53 mm2 core takes 3.77 mm2, which leaves about 1.03 mm2 for standard
 cells after the macros (2.66 mm2) and the taps (0.07 mm2), against 0.63
-mm2 at freeze. Placement, clock trees, routing and repair are new.
+mm2 at freeze. Placement, clock trees, routing and repair are new. On the
+grade's placement the floorplan check gives 44.9% of the L.
+
+Static IR drop is judged as in the base grade, from the ring alone,
+against 3% on each rail. Release 1.1 shows 0.86% on VGND and 0.77% on
+VPWR at 5 mW per macro (run record release-1.1). The grade switches 20%
+faster and takes 6 mW per macro, so its drop is higher. Sign-off of the
+grade's layout gives 1.03% on VGND and 0.92% on VPWR.
 
 Clocks
 ~~~~~~
@@ -502,7 +522,7 @@ tx register clock pin to pin, hold     0.55 ns at least   0.55 ns at least
 rx pin to register, setup              8.233 ns + L_rx    6.861 ns + L_rx
 rx pin to register, hold               L_rx - 0.55 ns     L_rx - 0.55 ns
                                        at least           at least
-SRAM read, falling edge to register    6.667 ns           5.556 ns
+SRAM read, falling edge to register    6.267 ns           5.222 ns
 =====================================  =================  =================
 
 The rx figures leave out the register's own setup and hold times. With
@@ -520,10 +540,14 @@ from those of release 1.1.
 
 The SRAMs give read data after the falling edge, so the macro's output
 delay, the wire and the setup of the register behind it share half a
-cycle, 5.556 ns at 90 MHz. The macros' typical Liberty gives 0.38 to 0.53
-ns from the falling edge to dout1, which leaves most of the half cycle to
-the wire, but the figure rests on the typical view alone. The macro clock
-pins stay on the register tree at the latency of the flops around them.
+cycle less the setup uncertainty, 5.556 - 0.333 = 5.222 ns at 90 MHz. The
+macros' typical Liberty gives at most 0.529 ns from the falling edge to
+dout1, which leaves 4.694 ns for the wire and the register, but the
+figure rests on the typical view alone. The half cycle assumes a 50% duty
+cycle on ring_clk, as the constraints do, and every 1% of duty error
+takes 0.111 ns from it (Integration notes, section 90 MHz grade). The
+macro clock pins stay on the register tree at the latency of the flops
+around them.
 
 Crossings
 ~~~~~~~~~
@@ -551,5 +575,26 @@ trees. ``make signoff`` builds and signs off the three levels in turn
 (kayagum_sar, kayagum_sar_eco1 and kayagum_sar_90) and runs the
 project's own checks on each final layout. For the grade it also
 compares the grade's abstract with release 1.1's, which must have the
-same pins, layers and shapes. There are no layout figures of the grade
-yet.
+same pins, layers and shapes.
+
+Layout results
+~~~~~~~~~~~~~~
+
+The grade's first layout met timing at sign-off with no RTL change (run
+record grade90-layout). After the clock change below, sign-off of the
+layout gives a worst setup slack of +0.376 ns at func ss, on the payload
+CRC path from the ingress FIFO's read pointer into seg_writer's fin_crc,
+and a worst hold slack of +0.120 ns at ff in both modes.
+
+On the grade's placement the tree builder left a ring_clk branch in
+seg_queues about 0.47 ns ahead of the domain's mean at ss, and
+ring_clk's skew at ss was 0.775 ns against the 0.6 ns target. The
+grade's clock stage therefore runs the base stage and then delays every
+leaf net whose registers all clock more than 0.2 ns ahead of their
+domain's mean, with one clkbuf_4. That delayed 152 ring_clk leaf nets
+and brought the skew at ss to 0.543 ns. The largest insertion delay is
+3.332 ns (ring_clk, shift, ss), inside the 3.5 ns limit but over our aim
+of 3.2 ns. The 949 ring_clk sinks later than 3.2 ns all sit behind clock
+gates (in ras_egress, seg_queues, insert_stage, ras_context and
+ras_writer) that hang on the lowest tree level and add a gate and two
+inverters. This miss of our own aim is open.
