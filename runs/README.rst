@@ -44,6 +44,10 @@ eco1-layout (2)    sign-off FAIL, electrical      +1.283    0.00      +0.118    
 eco1-layout (3)    sign-off, five checks          +1.283    0.00      +0.118     n/a       n/a    n/a
 release-1.1 (1)    SIGNOFF PASS, both levels      +1.283    0.00      +0.119     n/a       0      679,641 um2, 45.4% of the L
 release-1.1 (2)    SIGNOFF PASS, --release        +1.283    0.00      +0.119     n/a       0      679,641 um2, 45.4% of the L
+grade90-baseline   sign-off, release 1.1 at 90    -0.872    -21.19    +0.119     n/a       n/a    679,641 um2, 45.4% of the L
+grade90-layout 1   sign-off, six checks           +0.315    0.00      +0.126     0         n/a    688,563 um2, 45.5% of the L
+grade90-layout 2   sign-off OPEN, bench           +0.376    0.00      +0.120     0         0      692,190 um2, 44.9% of the L
+grade90-signoff    three levels, grade OPEN       +0.376    0.00      +0.120     0         0      692,190 um2, 44.9% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -71,6 +75,11 @@ The eco1-layout rows are the functional ECO of release 1.1 on release
 1.0's routed layout, judged by sign-off. The ECO routes only the nets
 that it touches, so it has no overflow figure, and the second run was
 stopped after its electrical check failed.
+The grade90 rows are the 90 MHz grade: release 1.1's layout timed with
+the grade's constraints, the grade's first layout (sign-off's timing,
+clock and frozen checks only), the layout with its early clock leaves
+delayed, and the clean-checkout run of all three levels. Overflow is
+that of the grade's own global route against the full track capacity.
 The release-1.1 rows give release 1.1's level. In the same first run
 release 1.0's level gave the figures of release-1.0 again.
 
