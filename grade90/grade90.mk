@@ -96,3 +96,11 @@ test-compare-abstracts:
 	  || { echo "compare_abstracts failed for another reason"; cat $(COMPARE_BAD); exit 1; }
 	@python3 scripts/compare_abstracts.py tests/cases/abstract_reference.lef tests/cases/abstract_reference.lef > /dev/null
 	@echo "compare_abstracts: bad case failed as expected"
+
+# Picture of the grade's routed layout, and the smaller copy in doc/images
+# that the README shows (ImageMagick)
+.PHONY: grade-layout-picture
+grade-layout-picture: grade-final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(GRADE_FLOW)/final.def LAYOUT_PNG=$(GRADE_FLOW)/routed.png \
+	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(GRADE_FLOW)/logs/picture.log 2>&1
+	magick $(GRADE_FLOW)/routed.png -resize 800x -colors 128 doc/images/grade90_routed.png
