@@ -285,22 +285,19 @@ findings and what we decided on each.
      - Covered by
    * - G1
      - The grade's ring receive, ring transmit and AHB maximum delays
-       (3.917, 4.417 and 11.083 ns) keep the share of the period that they
-       had at 75 MHz. The block's own budgets are then easier than with
+       were first scaled to keep the share of the period that they had at
+       75 MHz (3.917, 4.417 and 11.083 ns). The block's own budgets were
+       then easier than with
        the base figures of 4.7, 5.3 and 13.3 ns. A tx register has
        6.361 ns to the pin instead of 5.478 ns, an rx input 6.861 ns
        instead of 6.078 ns plus the rx_clk insertion, and the AHB ports
        10.472 ns instead of 8.255 ns.
-     - reported serious
-     - None to the limits, which hold the grade's specification. The
-       integration notes (section 90 MHz grade) now give the scaled
-       maximums as what the neighbours must meet at 90 MHz. The grade's
-       layout was also timed at ss with the base maximums in place of the
-       scaled ones, and it meets them too.
-     - run record grade90-layout (section Base port budgets). With the
-       base maximums at ss the worst slack is +3.776 ns on the rx inputs,
-       +1.506 ns on the tx outputs, +4.157 ns on the AHB inputs and
-       +5.526 ns on the AHB outputs
+     - serious, fixed in the limits
+     - The grade's limits, its functional constraints, the interface
+       specification and the integration notes (sections 90 MHz grade)
+       now give the base figures in nanoseconds, because the neighbours
+       are the same at either grade. The layout is repaired against them.
+     - the sign-off sdc and slack checks of kayagum_sar_90
    * - G2
      - The plan allowed a speed patch that adds pipeline stages, although
        the specification promises release 1.1's behaviour cycle for cycle.
@@ -321,8 +318,7 @@ findings and what we decided on each.
        ahb_* does not match it.
      - minor
      - The grade's sign-off configuration gives hrst_n a func-mode input
-       budget of 0 to 11.083 ns against hclk, as release 1.1's gives it
-       13.3 ns.
+       budget of 0 to 13.3 ns against hclk, as release 1.1's does.
      - the sign-off sdc and slack checks of kayagum_sar_90
    * - G4
      - The plan's SRAM half-cycle row left out the 0.333 ns of setup

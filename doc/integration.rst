@@ -273,26 +273,23 @@ SRAM macro, against 3%.
 Neighbours' budgets
 ~~~~~~~~~~~~~~~~~~~
 
-The ring and AHB maximums keep the share of the period that they had at
-75 MHz. These are what the deserializer, the serializer and the AHB
-master must meet at 90 MHz.
+The neighbours keep the 75 MHz figures at 90 MHz, since they are the
+same deserializer, serializer and AHB fabric at either grade.
 
-=====================  ========  =============================================  =========  =========
-Ports                  Clock     The neighbour must                             75 MHz     90 MHz
-=====================  ========  =============================================  =========  =========
-rx_data, rx_start      rx_clk    drive them valid at most this long after       4.7 ns     3.917 ns
+=====================  ========  =============================================  ============
+Ports                  Clock     The neighbour must                             Either grade
+=====================  ========  =============================================  ============
+rx_data, rx_start      rx_clk    drive them valid at most this long after       4.7 ns
                                  rx_clk at the pin
-tx_data, tx_start      ring_clk  take at most this for its wire and setup       5.3 ns     4.417 ns
-ahb_* inputs, hrst_n   hclk      drive them valid at most this long after hclk  13.3 ns    11.083 ns
-ahb_* outputs          hclk      take at most this for its wire and setup       13.3 ns    11.083 ns
-=====================  ========  =============================================  =========  =========
+tx_data, tx_start      ring_clk  take at most this for its wire and setup       5.3 ns
+ahb_* inputs, hrst_n   hclk      drive them valid at most this long after hclk  13.3 ns
+ahb_* outputs          hclk      take at most this for its wire and setup       13.3 ns
+=====================  ========  =============================================  ============
 
-The minimums do not scale. The receive window becomes 0.6 to 3.917 ns
-after rx_clk, the serializer still gets 0.5 ns of hold on the tx outputs,
-and hrst_n must still rise synchronously to hclk. AXI4-Stream keeps its
-7.2 ns each way, because port_clk is the MAC's and does not change. The
-grade's layout also meets the 75 MHz maximums at ss (run record
-grade90-layout), but only the 90 MHz figures are promised.
+The receive window stays 0.6 to 4.7 ns after rx_clk, the serializer
+still gets 0.5 ns of hold on the tx outputs, and hrst_n must still rise
+synchronously to hclk. AXI4-Stream keeps its 7.2 ns each way, because
+port_clk is the MAC's and does not change.
 
 Duty cycle
 ~~~~~~~~~~

@@ -491,22 +491,19 @@ other budgets count from the mean clock arrival at the block's port
 registers, as in the base grade. The table gives the input and output
 delays in ns in func mode.
 
-=====================  ========  ==============  ==============  ===========
-Ports                  Clock     In max, min     Out max, min    Base grade
-                                                                 max
-=====================  ========  ==============  ==============  ===========
-rx_data, rx_start      rx_clk    3.917, 0.6                      4.7
-tx_data, tx_start      ring_clk                  4.417, -0.5     5.3
-s_axis_*, m_axis_*     port_clk  7.2, 1.0        7.2, 0.0        7.2
-ahb_*, hrst_n          hclk      11.083, 0.0     11.083, 0.0     13.3
-=====================  ========  ==============  ==============  ===========
+=====================  ========  ==============  ==============
+Ports                  Clock     In max, min     Out max, min
+=====================  ========  ==============  ==============
+rx_data, rx_start      rx_clk    4.7, 0.6
+tx_data, tx_start      ring_clk                  5.3, -0.5
+s_axis_*, m_axis_*     port_clk  7.2, 1.0        7.2, 0.0
+ahb_*, hrst_n          hclk      13.3, 0.0       13.3, 0.0
+=====================  ========  ==============  ==============
 
-The ring and AHB maximums keep the share of the period that they had at
-75 MHz, so 4.7 ns becomes 4.7 x 75/90 = 3.917 ns, 5.3 ns becomes 4.417
-ns and 13.3 ns becomes 11.083 ns. The minimums belong to the neighbours
-(the deserializer's 0.6 ns and the serializer's 0.5 ns of hold) and do
-not scale. AXI4-Stream keeps its budgets, because port_clk is the MAC's
-and does not change. hrst_n rises synchronously to hclk, as required
+These are the base grade's figures in nanoseconds. The neighbours are the
+same deserializer, serializer, MAC and AHB fabric at either grade, so
+their delays do not shrink with this block's clock, and at 90 MHz they
+take a larger share of the period. hrst_n rises synchronously to hclk, as required
 since release 1.1, and has the AHB input budget. In shift mode the port
 budgets are those of the base grade, because scan_clk runs at 20 MHz in
 both grades.

@@ -427,8 +427,8 @@ Sources
 make copies the frozen sources to build/grade90/ and applies there
 eco/rtl.patch, eco/constraints.patch and eco/bench.patch, which give
 release 1.1, and then grade90/grade.patch. The grade's patch sets the
-clocks, setup uncertainties, port budgets and crossing bounds in the
-functional constraints, and the periods and the block folder in the
+clocks, setup uncertainties and crossing bounds in the functional
+constraints, which keep the base grade's port budgets, and the periods and the block folder in the
 design description. The shift constraints are release 1.1's.
 
 The bench is locked and runs as it is at the grade's ring period. The
@@ -507,19 +507,19 @@ same roots, inverter trees, clock gates and hclk delay line, and we again
 aim at an insertion delay of no more than 3.2 ns. The ring ports show
 what the shorter period leaves. The transmit budget counts from the mean
 ring_clk arrival at the block's registers, so a tx register at the mean
-latency has the period less the setup uncertainty and 4.417 ns from its
+latency has the period less the setup uncertainty and 5.3 ns from its
 clock pin to the pin, and a register later than the mean loses the
 difference. The receive window is given against rx_clk at the pin, so the
 path from the pin to its register has the period less the setup
-uncertainty and 3.917 ns, plus rx_clk's own insertion delay L_rx. L_rx
+uncertainty and 4.7 ns, plus rx_clk's own insertion delay L_rx. L_rx
 helps setup there and adds as much to the hold repair of the rx inputs.
 
 =====================================  =================  =================
 Path, before OCV                       75 MHz             90 MHz
 =====================================  =================  =================
-tx register clock pin to pin, setup    7.633 ns           6.361 ns
+tx register clock pin to pin, setup    7.633 ns           5.478 ns
 tx register clock pin to pin, hold     0.55 ns at least   0.55 ns at least
-rx pin to register, setup              8.233 ns + L_rx    6.861 ns + L_rx
+rx pin to register, setup              8.233 ns + L_rx    6.078 ns + L_rx
 rx pin to register, hold               L_rx - 0.55 ns     L_rx - 0.55 ns
                                        at least           at least
 SRAM read, falling edge to register    6.267 ns           5.222 ns
@@ -527,7 +527,7 @@ SRAM read, falling edge to register    6.267 ns           5.222 ns
 
 The rx figures leave out the register's own setup and hold times. With
 the base grade's rx_clk tree (1.98 ns mean at ss, Integration notes,
-section Clocks) the receive path has about 8.84 ns. Hold is unchanged,
+section Clocks) the receive path has about 8.06 ns. Hold is unchanged,
 because the minimums and the hold uncertainty do not scale.
 
 The latency does not come out of the block's own ring budgets, but we

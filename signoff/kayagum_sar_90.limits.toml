@@ -47,26 +47,28 @@ period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 optional = true
 
-# Ring receive, against the forwarded rx_clk at the pin. The maximum input
-# delay takes the same share of the period as at 75 MHz (4.7 x 75/90); the
-# minimum is the deserializer's and does not scale.
+# The port delays are those of the neighbours, which are the same
+# deserializer, serializer and fabric as at 75 MHz. They do not shrink with
+# this block's clock, so the grade keeps the base figures in nanoseconds,
+# and they take a larger share of the shorter period.
+# Ring receive, against the forwarded rx_clk at the pin.
 [[timing.port]]
 name = "rx_data*"
 modes = ["func"]
-input_ns = [0.6, 3.917]
+input_ns = [0.6, 4.7]
 against = "pin"
 
 [[timing.port]]
 name = "rx_start"
 modes = ["func"]
-input_ns = [0.6, 3.917]
+input_ns = [0.6, 4.7]
 against = "pin"
 
-# Ring transmit on ring_clk: 5.3 x 75/90; the serializer still needs 0.5 ns of hold.
+# Ring transmit on ring_clk; the serializer needs 0.5 ns of hold.
 [[timing.port]]
 name = "tx_*"
 modes = ["func"]
-output_ns = [-0.5, 4.417]
+output_ns = [-0.5, 5.3]
 
 # AXI4-Stream in and out on port_clk, unchanged.
 [[timing.port]]
@@ -81,12 +83,12 @@ modes = ["func"]
 input_ns = [1.0, 7.2]
 output_ns = [0.0, 7.2]
 
-# AHB-Lite on hclk: half the hclk period, as at 37.5 MHz (13.3 x 75/90).
+# AHB-Lite on hclk, the fabric's figures as at 37.5 MHz.
 [[timing.port]]
 name = "ahb_*"
 modes = ["func"]
-input_ns = [0.0, 11.083]
-output_ns = [0.0, 11.083]
+input_ns = [0.0, 13.3]
+output_ns = [0.0, 13.3]
 
 [routing]
 top_layer = "met4"

@@ -85,7 +85,7 @@ output_ns = [0.0, 7.2]
 [[timing.port]]
 name = "hrst_n"
 modes = ["func"]
-input_ns = [0.0, 11.083]
+input_ns = [0.0, 13.3]
 
 [[timing.port]]
 name = "ahb_*"
