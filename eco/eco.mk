@@ -55,7 +55,7 @@ ECO_SHIFT_SDC := $(ECO_BUILD)/constraints/shift.sdc
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(eval $(call signature_of,eco_synth,$(ECO_DESIGN) tools/synth.tcl))
+$(eval $(call signature_of,eco_synth,$(ECO_DESIGN) $(call signature,eco_copy) tools/synth.tcl))
 $(ECO_SYNTH_NETLIST): $(call signature,eco_synth)
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(ECO_FUNC_SDC))
 

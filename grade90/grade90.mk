@@ -31,7 +31,7 @@ GRADE_SDC_FILES := $(GRADE_FUNC_SDC) $(addprefix $(GRADE_BUILD)/,$(wildcard cons
 
 grade-synth: $(GRADE_SYNTH_NETLIST)
 
-$(eval $(call signature_of,grade_synth,$(GRADE_DESIGN) tools/synth.tcl))
+$(eval $(call signature_of,grade_synth,$(GRADE_DESIGN) $(call signature,grade_copy) tools/synth.tcl))
 $(GRADE_SYNTH_NETLIST): $(call signature,grade_synth)
 	$(call synthesize,$(GRADE_SYNTH_DIR),$(GRADE_RTL_FILES),$(GRADE_FUNC_SDC))
 
