@@ -5,7 +5,7 @@
 # folder. Needs eco/eco.mk's variables.
 
 GRADE_BUILD := $(BUILD)/grade90
-GRADE_PATCHES := $(ECO_PATCHES) grade90/grade.patch $(wildcard grade90/rtl.patch)
+GRADE_PATCHES := $(ECO_PATCHES) grade90/grade.patch grade90/bench.patch $(wildcard grade90/rtl.patch)
 GRADE_CONFIG := signoff/kayagum_sar_90.toml
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_FLOW_DIR := flow/kayagum_sar_90
@@ -45,6 +45,26 @@ grade-bench: $(GRADE_DESIGN)
 
 grade-early: $(GRADE_SYNTH_NETLIST)
 	signoff run $(GRADE_CONFIG) --early $(GRADE_SYNTH_NETLIST) --out $(BUILD)/signoff-grade90-early
+
+# The slip run on the grade's bench at ring periods around the grade's,
+# with the bench fragment in the copy's folder. The slip phases last a
+# fixed time, so the fill that they leave, and with it the relocks, moves
+# with the period.
+GRADE_SLIP_PERIODS := 10.0 11.111 12.5 13.333 15.0
+GRADE_TB_BUILD := $(GRADE_BUILD)/build/tb
+
+.PHONY: grade-slip-sweep
+grade-slip-sweep: $(GRADE_DESIGN)
+	@failed=0; \
+	for period in $(GRADE_SLIP_PERIODS); do \
+	  echo "==== slip at $$period ns"; \
+	  $(MAKE) --no-print-directory -C $(GRADE_BUILD) -f tb/tb.mk sim-one RUN=slip TB_PERIOD_NS=$$period \
+	    RTL_FILES="$(patsubst $(GRADE_BUILD)/%,%,$(GRADE_RTL_FILES))" || failed=$$((failed + 1)); \
+	  cp $(GRADE_TB_BUILD)/slip.log $(GRADE_TB_BUILD)/slip-$$period.log; \
+	  grep -h 'slip: .* slips\|relock:' $(GRADE_TB_BUILD)/slip-$$period.log | grep -v '^ERROR' || true; \
+	done; \
+	echo "grade-slip-sweep: $(words $(GRADE_SLIP_PERIODS)) periods, $$failed failed"; \
+	test $$failed -eq 0
 
 # The flow's rules on the grade's build, with the grade's block folder. The
 # inner make takes the grade's netlist as made, so that it never
