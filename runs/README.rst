@@ -48,6 +48,7 @@ grade90-baseline   sign-off, release 1.1 at 90    -0.872    -21.19    +0.119    
 grade90-layout 1   sign-off, six checks           +0.315    0.00      +0.126     0         n/a    688,563 um2, 45.5% of the L
 grade90-layout 2   sign-off OPEN, bench           +0.376    0.00      +0.120     0         0      692,190 um2, 44.9% of the L
 grade90-signoff    three levels, grade OPEN       +0.376    0.00      +0.120     0         0      692,190 um2, 44.9% of the L
+grade90-bench      sign-off, RTL checks only      n/a       n/a       n/a        n/a       n/a    n/a
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -68,6 +69,8 @@ lef-readback made no layout. It read the abstract of the signoff-freeze
 bench-relock ran only the sign-off checks that need no layout (lock,
 design, bench, mutants and coverage), so it has no layout figures.
 formal-survivors ran only formal jobs on RTL units, so it has none either.
+grade90-bench ran the grade's patched bench on the RTL, and then the
+sign-off checks that need no layout on the grade.
 bench-eco1 ran the bench on release 1.0's RTL and on the patched copy of
 release 1.1, and then the sign-off checks that need no layout on the
 patched copy.
