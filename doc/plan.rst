@@ -419,22 +419,30 @@ port budgets and targets are in the interface specification (section 90
 MHz grade). It keeps release 1.1's outline and pins, so that the chip
 can take either grade in the same place, and it gets its own placement,
 clock trees and routing. The frozen RTL, bench, constraints and scripts
-stay as they are, and grade90/ holds the grade's patch and make rules.
+stay as they are, and grade90/ holds the grade's patches and make rules.
 
 Sources
 ~~~~~~~
 
 make copies the frozen sources to build/grade90/ and applies there
 eco/rtl.patch, eco/constraints.patch and eco/bench.patch, which give
-release 1.1, and then grade90/grade.patch. The grade's patch sets the
-clocks, setup uncertainties and crossing bounds in the functional
+release 1.1, and then grade90/grade.patch and grade90/bench.patch.
+grade90/grade.patch sets the clocks, setup uncertainties and crossing
+bounds in the functional
 constraints, which keep the base grade's port budgets, and the periods and the block folder in the
 design description. The shift constraints are release 1.1's.
 
-The bench is locked and runs as it is at the grade's ring period. The
-sign-off command adds +period_ns=11.111 from the design description's
-first clock, and the bench derives hclk and rx_clk from that period,
-while port_clk stays at 16 ns.
+The grade's bench is release 1.1's with grade90/bench.patch, which
+changes only how the slip run picks the first offset of each pair of
+relocks. The slip phases last a fixed time, so the fill that they leave
+depends on the ring period (7 at 11.111 ns, 4 at 13.333 ns), and the
+patched bench picks the offset with its own lock-search prediction so
+that the pair's second relock drops a slot from any fill (run record
+grade90-bench). What the bench checks is unchanged. The sign-off command
+adds +period_ns=11.111 from the design description's first clock, and
+the bench derives hclk and rx_clk from that period, while port_clk stays
+at 16 ns. ``make grade-slip-sweep`` runs the slip test at ring periods of
+10 to 15 ns.
 
 Release 1.1's worst setup slack at ss is +1.283 ns (run record
 release-1.1), and at placement the worst paths were ring_clk's (run
