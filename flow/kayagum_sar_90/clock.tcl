@@ -1,20 +1,50 @@
 # Kayagum-SAR 90 MHz grade: clock trees
 source [file join [file dirname [info script]] setup.tcl]
-source [file join $base_flow_dir clock.tcl]
+load_stage placed all
+read_constraints
+free_scan_enable
 
-# Early leaves
-# On the grade's placement the tree builder left a ring_clk branch in
-# seg_queues 0.47 ns ahead of the mean at ss, which put the domain's skew
-# at 0.78 ns (run record grade90-layout)
-foreach domain $scan_domains {
-  delay_early_leaves $domain $clock_delay_buffer $clock_early_limit_ns
-}
+place_clock_muxes $scan_domains $clock_mux_master
+place_clock_gates *__sdlclkp_*
+distribute_scan_clock $scan_clock_port $scan_domains $clock_root_buffer $scan_clock_spacing_um
+detailed_placement
+
+# Trees
+# The gates stay free while the tree is built, so that the builder can
+# move and size them with the rest of the tree. Each tree cell drives at
+# most a share of its capacitance limit, which keeps every tree net under
+# the split limit. A twin on a slow net ran its branch up to 0.4 ns ahead
+# of the rest, and the early leaves then needed delay buffers.
+release_clock_gates *__sdlclkp_*
+clock_tree_synthesis -root_buf $clock_tree_buffer -buf_list $clock_buffers \
+  -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter_um \
+  -sink_buffer_max_cap_derate $clock_max_cap_derate \
+  -max_slew $clock_max_slew_ns -max_skew $clock_max_skew_ns -apply_ndr $clock_ndr
+remove_port_buffers $scan_domains
+buffer_clock_mux_outputs $scan_domains $clock_root_buffer
+split_clock_nets $scan_domains $clock_split_slew_ns
+
+# hclk has a shallow tree, and its flops read ring_clk registers directly
+match_clock_latency hclk ring_clk $clock_delay_buffer $clock_latency_tolerance_ns
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+
 detailed_placement
 check_placement -verbose
+global_connect
+check_supplies
 
+# Reports
 estimate_parasitics -placement
 foreach corner [dict keys $corner_libs] {
-  puts "Clock latency at $corner, early leaves delayed"
+  puts "Clock latency at $corner"
   report_clock_latency -scenes $corner
 }
+report_cts -out_file $build/reports/clock_tree.rpt
+report_corner_slack
+
 save_stage clock
