@@ -7,6 +7,20 @@ free_scan_enable
 place_clock_muxes $scan_domains $clock_mux_master
 place_clock_gates *__sdlclkp_*
 distribute_scan_clock $scan_clock_port $scan_domains $clock_root_buffer $scan_clock_spacing_um
+
+# Shift lines on the port
+# The shared buffer at the scan_clk pin cost rx_clk and port_clk about
+# 0.15 ns in shift mode, which put rx_clk over 3.2 ns once ring_clk's tree
+# was shallower. The port drives the line heads and the hclk mux itself,
+# which costs ring_clk about 0.08 ns in shift.
+foreach iterm [[[[ord::get_db_block] findBTerm $scan_clock_port] getNet] getITerms] {
+  set fanout [$iterm getInst]
+  if {[string match scan_clk_fanout* [$fanout getName]]} {
+    puts "Removed [$fanout getName] behind $scan_clock_port"
+    $fanout setDoNotTouch 0
+    bypass_buffer $fanout
+  }
+}
 detailed_placement
 
 # Trees
