@@ -303,23 +303,25 @@ from it.
 Clocks
 ~~~~~~
 
-The grade's trees follow the plan of release 1.1, with four clkbuf_4
-delay cells ahead of the hclk mux instead of five. The chip's clock tree
-must balance against the grade's own latencies below, not release 1.1's.
-They are in ns from extraction with the kit's rules for each corner, as
-in section Clocks, without OCV derates.
+The grade's trees follow the plan of release 1.1, with three clkbuf_4
+delay cells ahead of the hclk mux instead of five, and scan_clk drives
+the lines to the rx_clk and port_clk muxes from its pin without a shared
+buffer. The chip's clock tree must balance against the grade's own
+latencies below, not release 1.1's. They are in ns from extraction with
+the kit's rules for each corner, as in section Clocks, without OCV
+derates, on the layout of run record grade90-clock.
 
 ==========  =====  ==============  ==============  ==============
 Clock       Mode   ss mean / max   tt mean / max   ff mean / max
 ==========  =====  ==============  ==============  ==============
-ring_clk    func   2.973 / 3.272   1.684 / 1.833   1.158 / 1.259
-hclk        func   2.884 / 2.935   1.583 / 1.607   1.068 / 1.082
-rx_clk      func   1.975 / 2.027   1.097 / 1.138   0.749 / 0.791
-port_clk    func   1.844 / 1.869   1.028 / 1.062   0.702 / 0.741
-ring_clk    shift  3.033 / 3.332   1.717 / 1.866   1.180 / 1.281
-hclk        shift  2.361 / 2.412   1.314 / 1.338   0.894 / 0.909
-rx_clk      shift  3.041 / 3.092   1.704 / 1.745   1.153 / 1.195
-port_clk    shift  2.985 / 3.011   1.669 / 1.702   1.130 / 1.168
+ring_clk    func   2.829 / 2.992   1.589 / 1.669   1.088 / 1.139
+hclk        func   2.815 / 2.847   1.549 / 1.561   1.045 / 1.052
+rx_clk      func   2.039 / 2.098   1.131 / 1.167   0.769 / 0.791
+port_clk    func   1.899 / 1.923   1.057 / 1.097   0.721 / 0.763
+ring_clk    shift  2.966 / 3.129   1.667 / 1.747   1.141 / 1.192
+hclk        shift  2.340 / 2.372   1.302 / 1.314   0.884 / 0.890
+rx_clk      shift  3.025 / 3.084   1.693 / 1.729   1.141 / 1.163
+port_clk    shift  2.940 / 2.964   1.644 / 1.683   1.111 / 1.152
 ==========  =====  ==============  ==============  ==============
 
 The grade's hand-off views are under build/grade90/views/, with the file

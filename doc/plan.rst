@@ -503,16 +503,19 @@ Clocks
 ~~~~~~
 
 The clock plan is the base grade's (section Clocks and hold), with the
-same roots, inverter trees, clock gates and hclk delay line, and we again
-aim at an insertion delay of no more than 3.2 ns. The ring ports show
-what the shorter period leaves. The transmit budget counts from the mean
-ring_clk arrival at the block's registers, so a tx register at the mean
-latency has the period less the setup uncertainty and 5.3 ns from its
-clock pin to the pin, and a register later than the mean loses the
-difference. The receive window is given against rx_clk at the pin, so the
-path from the pin to its register has the period less the setup
-uncertainty and 4.7 ns, plus rx_clk's own insertion delay L_rx. L_rx
-helps setup there and adds as much to the hold repair of the rx inputs.
+same roots, inverter trees, clock gates and hclk delay line, and we
+again aim at an insertion delay of no more than 3.2 ns. The tree builder
+places and sizes the gates of the grade, its tree cells take a smaller
+load, and scan_clk drives its lines without a shared buffer (section
+Layout results). The ring ports show what the shorter period leaves. The
+transmit budget counts from the mean ring_clk arrival at the block's
+registers, so a tx register at the mean latency has the period less the
+setup uncertainty and 5.3 ns from its clock pin to the pin, and a
+register later than the mean loses the difference. The receive window is
+given against rx_clk at the pin, so the path from the pin to its
+register has the period less the setup uncertainty and 4.7 ns, plus
+rx_clk's own insertion delay L_rx. L_rx helps setup there and adds as
+much to the hold repair of the rx inputs.
 
 =====================================  =================  =================
 Path, before OCV                       75 MHz             90 MHz
@@ -581,20 +584,24 @@ Layout results
 ~~~~~~~~~~~~~~
 
 The grade's first layout met timing at sign-off with no RTL change (run
-record grade90-layout). After the clock change below, sign-off of the
-layout gives a worst setup slack of +0.376 ns at func ss, on the payload
-CRC path from the ingress FIFO's read pointer into seg_writer's fin_crc,
-and a worst hold slack of +0.120 ns at ff in both modes.
+record grade90-layout). With delay cells on its early clock leaves,
+sign-off of that layout gave a worst setup slack of +0.376 ns at func
+ss, on the payload CRC path from the ingress FIFO's read pointer into
+seg_writer's fin_crc, and a worst hold slack of +0.120 ns at ff in both
+modes. The clock stage has changed since, and the new layout has not
+been signed off.
 
-On the grade's placement the tree builder left a ring_clk branch in
-seg_queues about 0.47 ns ahead of the domain's mean at ss, and
-ring_clk's skew at ss was 0.775 ns against the 0.6 ns target. The
-grade's clock stage therefore runs the base stage and then delays every
-leaf net whose registers all clock more than 0.2 ns ahead of their
-domain's mean, with one clkbuf_4. That delayed 152 ring_clk leaf nets
-and brought the skew at ss to 0.543 ns. The largest insertion delay is
-3.332 ns (ring_clk, shift, ss), inside the 3.5 ns limit but over our aim
-of 3.2 ns. The 949 ring_clk sinks later than 3.2 ns all sit behind clock
-gates (in ras_egress, seg_queues, insert_stage, ras_context and
-ras_writer) that hang on the lowest tree level and add a gate and two
-inverters. This miss of our own aim is open.
+The grade's clock stage has a script of its own. The clock gates are
+free while the tree is built, so that the builder places and sizes them
+with the tree, and each tree cell drives at most 26% of its capacitance
+limit, which keeps every trunk edge under the 0.4 ns at which the stage
+splits a net. On the grade's first layout the twins of such splits ran
+whole branches up to 0.3 ns early, and 103 to 152 leaf nets then needed
+a clkbuf_4 delay cell. None does now. The scan_clk pin drives the lines
+to the rx_clk and port_clk muxes and the hclk mux directly, without the
+shared buffer of the base grade, which takes 0.15 ns off rx_clk and
+port_clk in shift mode and adds 0.08 ns to ring_clk. On the routed
+layout of run record grade90-clock, before sign-off, the largest
+insertion delay is 3.129 ns (ring_clk, shift, ss), within our aim of
+3.2 ns, ring_clk's skew at ss is 0.297 ns and the ring_clk to hclk gap
+0.043 ns.
