@@ -309,19 +309,19 @@ the lines to the rx_clk and port_clk muxes from its pin without a shared
 buffer. The chip's clock tree must balance against the grade's own
 latencies below, not release 1.1's. They are in ns from extraction with
 the kit's rules for each corner, as in section Clocks, without OCV
-derates, on the layout of run record grade90-clock.
+derates, on the layout of run record grade90-candidate.
 
 ==========  =====  ==============  ==============  ==============
 Clock       Mode   ss mean / max   tt mean / max   ff mean / max
 ==========  =====  ==============  ==============  ==============
-ring_clk    func   2.829 / 2.992   1.589 / 1.669   1.088 / 1.139
-hclk        func   2.815 / 2.847   1.549 / 1.561   1.045 / 1.052
-rx_clk      func   2.039 / 2.098   1.131 / 1.167   0.769 / 0.791
-port_clk    func   1.899 / 1.923   1.057 / 1.097   0.721 / 0.763
-ring_clk    shift  2.966 / 3.129   1.667 / 1.747   1.141 / 1.192
-hclk        shift  2.340 / 2.372   1.302 / 1.314   0.884 / 0.890
-rx_clk      shift  3.025 / 3.084   1.693 / 1.729   1.141 / 1.163
-port_clk    shift  2.940 / 2.964   1.644 / 1.683   1.111 / 1.152
+ring_clk    func   2.823 / 2.961   1.586 / 1.649   1.086 / 1.135
+hclk        func   2.805 / 2.837   1.545 / 1.557   1.044 / 1.050
+rx_clk      func   2.040 / 2.096   1.133 / 1.167   0.770 / 0.791
+port_clk    func   1.900 / 1.922   1.058 / 1.101   0.722 / 0.766
+ring_clk    shift  2.959 / 3.097   1.664 / 1.728   1.139 / 1.188
+hclk        shift  2.331 / 2.363   1.299 / 1.312   0.884 / 0.890
+rx_clk      shift  2.989 / 3.045   1.673 / 1.707   1.129 / 1.149
+port_clk    shift  2.956 / 2.978   1.655 / 1.698   1.117 / 1.161
 ==========  =====  ==============  ==============  ==============
 
 The grade's hand-off views are under build/grade90/views/, with the file

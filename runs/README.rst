@@ -51,6 +51,8 @@ grade90-signoff    three levels, grade OPEN       +0.376    0.00      +0.120    
 grade90-bench      sign-off, RTL checks only      n/a       n/a       n/a        n/a       n/a    n/a
 grade90-clock (1)  final, flow timer              +0.146    0.00      +0.058     n/a       0      702,399 um2, 45.7% of the L
 grade90-clock (2)  final, flow timer              +0.140    0.00      +0.057     n/a       0      694,696 um2, 45.6% of the L
+grade90-clock (3)  sign-off, slack check only     +0.362    0.00      +0.117     n/a       n/a    694,696 um2, 45.6% of the L
+grade90-clock (4)  sign-off, slack check only     +0.443    0.00      +0.125     n/a       n/a    695,996 um2, 45.6% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -85,10 +87,11 @@ the grade's constraints, the grade's first layout (sign-off's timing,
 clock and frozen checks only), the layout with its early clock leaves
 delayed, and the clean-checkout run of all three levels. Overflow is
 that of the grade's own global route against the full track capacity.
-The grade90-clock rows are the grade's layout rebuilt at 79c1195 and
-the layout with the new clock stage. Their slacks are the flow timer's
-on extraction, as the ECO stage reads them, since sign-off was not run,
-and the overflow against the full capacity was not read.
+The grade90-clock rows are the grade's layout rebuilt at 79c1195, the
+layout with the new clock stage, and then sign-off's slack check on that
+layout and on the one with repair's setup margin at 0.25 ns. The first
+two give the flow timer's slacks on extraction, as the ECO stage reads
+them. The overflow against the full capacity was not read.
 The release-1.1 rows give release 1.1's level. In the same first run
 release 1.0's level gave the figures of release-1.0 again.
 

@@ -187,11 +187,45 @@ Share, gates free, own copies (3 draws)          3.038 to 3.208     0.23 to 0.39
   skew from 0.529 to 0.451 ns only, and is not an OpenROAD command.
 - A shorter longest way between tree cells added levels and insertion.
 
+Setup at sign-off
+-----------------
+
+The sign-off command's slack check on this layout (commit 69256f9, run
+in build/signoff-grade90-slack) gave +0.362 ns at func ss, 14 ps under
+the +0.376 ns of the earlier tree, on a ring_clk path from the ingress
+FIFO's read pointer into seg_writer's CRC:
+
+::
+
+   setup/func/ss_100C_1v60 0.3624 ns (at least 0), u_seg_ingress.u_fifo.rd_bin[1]$_DFF_PP0_/Q to u_seg_writer.fin_crc[10]$_DFFE_PP_/D
+
+The flow's timer read +0.136 ns on the same layout, so timing repair,
+which aims at a setup margin of 0.1 ns, had stopped there. The flow reads
+setup at ss about 0.23 ns worse than sign-off on this layout. The grade's
+settings now give repair a setup margin of 0.25 ns (commit 48a5f2d). The
+clock stage reran with the new settings file and built the same kind of
+tree.
+
+===============================  ===============  ===============
+Margin of timing repair          0.1 ns           0.25 ns
+===============================  ===============  ===============
+Setup, func ss, flow / sign-off  +0.136 / +0.362  +0.248 / +0.443
+Hold, sign-off (worst corner)    +0.117 ns        +0.125 ns
+Largest insertion                3.129 ns         3.097 ns
+ring_clk skew                    0.297 ns         0.268 ns
+Hold buffers                     1,649 (1.43%)    1,599 (1.38%)
+Standard-cell area               694,696 um2      695,996 um2
+===============================  ===============  ===============
+
+The clean-checkout sign-off of all three levels on 48a5f2d is run record
+grade90-candidate.
+
 Not done
 --------
 
-Sign-off was not run on the new layout, so its setup, hold, clock-pin
-edges and DRC are the flow's own figures. Hold, in particular, is read
+Apart from the slack check above, sign-off was not run on the layouts
+of this record, so their clock-pin edges and DRC are the flow's own
+figures. Hold, in particular, is read
 about 0.07 ns more pessimistic by the flow than by sign-off. The equivalence
 proof was not run either, as the final netlist changes only in the
 gates' sizes, the tree and the hold buffers. The chosen value of the
