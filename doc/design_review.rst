@@ -364,3 +364,60 @@ cycle), the word timing of the elastic buffer, the recomputed figures,
 the sustained rate, the SRAMs' minimum period and pulse width, shift
 mode, the cell ceiling, and MTBF, which cannot be computed without
 metastability data that the kit does not give.
+
+90 MHz grade bench patch
+------------------------
+
+The grade's bench is release 1.1's with a patch of its own for the slip
+run's relocks (plan, section 90 MHz grade). One reviewer who had no part
+in the patch was given the locked bench, the patch, the failing case at
+11.111 ns (two slots dropped in six relocks where three are asked for)
+and the question of whether the patch weakens any check or stimulus. It
+read the bench and the lock search rule, ran the slip run at five ring
+periods, and tried lock-search mutants in scratch copies of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The first version of the patch always took the first offset of a
+       pair that locks with the lowest fill, which changed the stimulus at
+       13.333 ns too. The relock of 2 extra words at fill 9 was lost,
+       where a plain word meets counter word 0 with F = 9 and
+       F + 3 - w = 12, so the rule must drop one word and not a slot. A
+       lock search that tests F + 3 - w on every word passed all ten runs
+       at 11.111 and 13.333 ns, while the locked bench fails it at
+       13.333 ns.
+     - serious
+     - The patch now keeps the locked bench's choice (fill - 7 at a fill
+       of 8 to 10, else 3) wherever the prediction lets the pair's second
+       relock drop a slot, and chooses by the prediction only where it
+       would not. The stimulus at 10.0, 12.5, 13.333 and 15.0 ns is the
+       locked bench's, and at 11.111 ns only the first offset changes (2
+       words at fill 7 instead of 3).
+     - run record grade90-bench: the slip run at five periods, and the
+       mutant above caught at 11.111 and 13.333 ns with three other
+       lock-search mutants
+   * - B2
+     - For the third pair, fills 3, 7, 11 and 15 have no first offset
+       that lets the second relock drop a slot, and the first version
+       then returned 3 without a message. This cannot happen while every
+       earlier relock matches the prediction, so no run was weakened.
+     - minor
+     - A fill from which no first offset drops a slot is now a bench
+       error. The run record no longer says that every fill has one.
+     - reading of the patch; the error line is in the patch
+
+The reviewer also found that the patch leaves every check as it was,
+that the second relocks still drop at counter words 0, 1 and 2, and that
+the prediction does not make the comparison circular, because the
+measured loss and STATUS.FILL are compared with it on their own. Since
+the offsets are chosen so that at least three slots drop, the bar of
+three drops now fails only together with a relock that differs from the
+prediction.

@@ -435,10 +435,12 @@ design description. The shift constraints are release 1.1's.
 The grade's bench is release 1.1's with grade90/bench.patch, which
 changes only how the slip run picks the first offset of each pair of
 relocks. The slip phases last a fixed time, so the fill that they leave
-depends on the ring period (7 at 11.111 ns, 4 at 13.333 ns), and the
-patched bench picks the offset with its own lock-search prediction so
-that the pair's second relock drops a slot from any fill (run record
-grade90-bench). What the bench checks is unchanged. The sign-off command
+depends on the ring period (7 at 11.111 ns, 4 at 13.333 ns). The patched
+bench keeps the locked bench's offset wherever its own lock-search
+prediction lets the pair's second relock drop a slot, picks another by
+the prediction where it would not, and stops with an error where no
+offset works (run record grade90-bench). What the bench checks is
+unchanged. The sign-off command
 adds +period_ns=11.111 from the design description's first clock, and
 the bench derives hclk and rx_clk from that period, while port_clk stays
 at 16 ns. ``make grade-slip-sweep`` runs the slip test at ring periods of

@@ -31,27 +31,36 @@ The fix
 The bench is locked, so the change is a patch of the grade's own,
 grade90/bench.patch, applied after release 1.1's bench patch. Releases
 1.0 and 1.1 keep their benches. The patch only changes how the first
-offset of each pair is chosen. For each of 1, 2 and 3 extra words it
-runs the prediction twice, for the first relock and then for the pair's
-second, and keeps the offsets after which the second drops a slot. Of
-those it takes the one that locks with the lowest fill. Every fill from
-0 to 15 has such an offset. The checks are unchanged: each relock against
-the prediction for slots lost and for the fill at lock, at least three
-drops in the six, at least four slips, and the rotation checks.
+offset of each pair is chosen. It keeps the locked bench's choice
+wherever the prediction, run for the first relock and then for the
+pair's second, lets the second drop a slot. Only where it would not does
+the patch take, of 1, 2 and 3 extra words, the offset after which the
+second drops a slot and that locks with the lowest fill. A fill from
+which no offset drops a slot is a bench error. The checks are unchanged:
+each relock against the prediction for slots lost and for the fill at
+lock, at least three drops in the six, at least four slips, and the
+rotation checks.
 
-Our first version took the fewest extra words that worked. At 13.333 ns
-it raised the fill from 4 to 11 in one relock, and the monitor failed
-the run:
+The lowest lock fill matters because the monitor allows a passing slot
+six ring_clk cycles more transit than the last one, and a relock
+lengthens the transit by what it adds to the fill. A version that took
+the fewest extra words that worked raised the fill from 4 to 11 in one
+relock at 13.333 ns, and the monitor failed the run:
 
 ::
 
    ERROR at 395530.111 ns: full slot from 12 to 20 seq 17 left later than the transit latency allows
 
-The monitor allows a passing slot six ring_clk cycles more transit than
-the last one, and a relock lengthens the transit by what it adds to the
-fill. Taking the lowest lock fill keeps that rise at 5 words or less from
-any fill of 4 or more. The node never stays locked below 4, because it
-inserts a gap slot there.
+The patch's first version chose every first offset by the prediction.
+Its review (design review, section 90 MHz grade bench patch, rows B1 and
+B2) showed that this changed the stimulus at 13.333 ns as well and lost
+the relock of 2 extra words at fill 9. There a plain word meets counter
+word 0 with F = 9 and F + 3 - w = 12, so the rule drops one word and not
+a slot. A lock search that tests F + 3 - w on every word passed all ten
+runs at 11.111 and 13.333 ns on that version, and the locked bench fails
+it at 13.333 ns. The review also found that for the third pair fills 3,
+7, 11 and 15 have no offset that works, which the first version passed
+over without a message. The present patch fixes both.
 
 Ring periods
 ------------
@@ -66,11 +75,11 @@ which is what the slip phases left.
 ==========  =====  =====  ========================  ========================
 Period      Fill   Slips  Unpatched, drops          Patched, drops
 ==========  =====  =====  ========================  ========================
-10.0 ns     5      13     3, pass                   3, pass
+10.0 ns     5      13     3, pass                   3, pass (as unpatched)
 11.111 ns   7      13     2, FAIL                   3, pass
-12.5 ns     5      11     3, pass                   3, pass
-13.333 ns   4      9      3, pass                   3, pass
-15.0 ns     6      9      3, pass                   3, pass
+12.5 ns     5      11     3, pass                   3, pass (as unpatched)
+13.333 ns   4      9      3, pass                   3, pass (as unpatched)
+15.0 ns     6      9      3, pass                   3, pass (as unpatched)
 ==========  =====  =====  ========================  ========================
 
 At every period the patched bench drops one slot in each pair's second
@@ -80,21 +89,22 @@ relock, at counter words 0, 1 and 2. At 11.111 ns:
 
    relock: 2 extra words at fill 7, 0 slots lost, fill 9 after
    relock: 1 extra words at fill 9, 1 slots lost, fill 8 after
-   relock: 2 extra words at fill 8, 0 slots lost, fill 10 after
-   relock: 2 extra words at fill 10, 1 slots lost, fill 8 after
    relock: 1 extra words at fill 8, 0 slots lost, fill 11 after
+   relock: 2 extra words at fill 11, 1 slots lost, fill 9 after
+   relock: 2 extra words at fill 9, 0 slots lost, fill 11 after
    relock: 3 extra words at fill 11, 1 slots lost, fill 8 after
 
-The 13.333 ns run starts from fill 4 with 3 extra words, as the locked
-bench does, and then differs from it only in the first offsets of the
-second and third pairs.
+Only the first relock differs from the locked bench's choice (2 extra
+words at fill 7 in place of 3). At 10.0, 12.5, 13.333 and 15.0 ns the
+relocks are those of the locked bench, line for line.
 
 Lock-search mutants
 -------------------
 
-Three changes to the lock search of ring_rx_buffer were made in scratch
-copies of the grade's RTL, never committed, and the slip run failed on
-each at both periods with the relock check:
+Four changes to the lock search of ring_rx_buffer were made in scratch
+copies of the grade's RTL, never committed,
+and the slip run on the present patch failed on each at both periods
+with the relock check:
 
 =============================  ========================================  ==========  ==========
 Mutant                         Change                                    11.111 ns   13.333 ns
@@ -102,6 +112,8 @@ Mutant                         Change                                    11.111 
 Never drops a start            search_flush never set on a start,        FAIL, 7     FAIL, 7
                                which waits and locks with up to 14
 Drops a start only in word 0   a start at words 1 to 3 waits instead     FAIL, 5     FAIL, 5
+F + 3 - w on every word        search_flush tests lock_fill whether or   FAIL, 1     FAIL, 1
+                               not the head is a start (row B1)
 Whole-slot drop of 6 words     search_flush moves the read pointer by    FAIL, 3     FAIL, 3
                                6, as sign-off's mutant 91 does
 =============================  ========================================  ==========  ==========
@@ -113,26 +125,31 @@ check. Some lines from 11.111 ns:
 
    never drops:  relock: 1 extra words at fill 9 lost 0 slots, 1 expected
                  relock: STATUS 000000c3 after 1 extra words at fill 9, locked with fill 8 expected
-   word 0 only:  relock: 2 extra words at fill 10 lost 0 slots, 1 expected
-                 relock: only 2 slots dropped in six relocks, so the search seldom dropped a slot
+   word 0 only:  relock: 2 extra words at fill 11 lost 0 slots, 1 expected
+   every word:   relock: 2 extra words at fill 9 lost 1 slots, 0 expected
    6 words:      relock: 3 extra words at fill 11 lost 2 slots, 1 expected
 
 The second mutant passes the first pair, whose drop is at word 0, and
-fails the other two, so each of the three words matters.
+fails the other two, so each of the three words matters. The first
+version of the patch had caught the first, second and fourth mutants
+too, but passed the third.
 
 Sign-off
 --------
 
 ``signoff run signoff/kayagum_sar_90.toml --only
-lock,design,bench,coverage,mutants -j 4`` on the grade's configuration
-passed all five checks. Mutants 11 and 91 of the lock search are caught
+lock,design,bench,coverage,mutants`` on the grade's configuration passed
+all five checks, with the first version of the patch and again with the
+present one (commit 2b0f70d, build/signoff-grade90-mutants2), which gave
+the same figures. Mutants 11 and 91 of the lock search are caught
 by the slip run, and the four survivors are those of release 1.1 (run
 record bench-eco1), which stay a weakness of the bench.
 
 The patched bench also ran on release 1.1's RTL at 13.333 ns, from a
 scratch copy of release 1.1's configuration pointing to a scratch copy of
 its design folder with grade90/bench.patch applied, with the same five
-checks. It catches what the locked bench catches there.
+checks, for both versions of the patch. It catches what the locked bench
+catches there.
 
 ===========================  ==================  ==================  ==================
 Figure                       Grade, without      Grade, patched      Release 1.1 RTL,
@@ -165,7 +182,8 @@ mutants were removed, since nothing fails under them.
 Not run
 -------
 
-The gate-level check was not run, because this build has no synthesized
-netlist or layout of the grade. Its pending row stays until the slip run
-has passed on both netlists from every start. The four-state simulator
-was not run on the patched bench either.
+The gate-level runs of the patched bench are part of the clean-checkout
+sign-off in run record grade90-candidate. A gate-level check of the first
+version of the patch, on the working build's netlists, passed every run
+from every start. The four-state simulator was not run on the patched
+bench.
