@@ -238,31 +238,31 @@ the hrst_n pin, whose release is timed as an AHB input.
 The 90 MHz grade has its own placement, clock trees and hold repair, and
 its two hold reports are written by the same script and classes under
 build/grade90/views/. The tables below come from ``make grade-views`` on
-the grade's layout of the current commit, 2b522ab, built from a clean
-checkout (layout of 09:40 UTC, reported at 09:42 UTC on 2026-12-23). The
-working build's reports of the same final DEF agree to the digit, and the
-release run repeats them. Endpoints are counted at ff, and the last
-column counts endpoints under 0.1 ns at ff (none at ss or tt). No class
-has a negative slack.
+the grade's layout of commit 2b0f70d (layout of 15:02 UTC, reported at
+15:11 UTC on 2026-12-23, in the working build). The clean checkout of
+run record grade90-candidate built the same final DEF and netlist,
+byte for byte. Endpoints are counted at ff, and the last column counts
+endpoints under 0.1 ns at ff (none at ss or tt). No class has a negative
+slack.
 
 Functional mode:
 
 =========================  =========  ========  ========  ========  =========
 Class                      Endpoints  ss (ns)   tt (ns)   ff (ns)   Under 0.1
 =========================  =========  ========  ========  ========  =========
-ring_clk to hclk           17         +0.731    +0.395    +0.247    0
-hclk to ring_clk           13         +1.937    +0.677    +0.311    0
-into the SRAMs (est.)      516        +0.382    +0.147    +0.071    3
-out of the SRAMs (est.)    290        +6.132    +5.889    +5.793    0
-scan chains                11,993     +0.424    +0.176    +0.070    97
-rx inputs                  129        +0.330    +0.277    +0.318    0
-tx outputs                 129        +1.863    +0.675    +0.281    0
-AXI4-Stream                723        +0.840    +0.427    +0.275    0
-AHB                        101        +0.458    +0.190    +0.079    13
-inside ring_clk            14,322     +0.418    +0.181    +0.063    89
-inside hclk                70         +0.434    +0.261    +0.165    0
-inside rx_clk              2,118      +0.390    +0.209    +0.133    0
-inside port_clk            271        +0.590    +0.287    +0.166    0
+ring_clk to hclk           23         +0.798    +0.423    +0.253    0
+hclk to ring_clk           22         +0.904    +0.310    +0.115    0
+into the SRAMs (est.)      516        +0.506    +0.230    +0.123    0
+out of the SRAMs (est.)    290        +6.218    +5.926    +5.825    0
+scan chains                11,993     +0.389    +0.150    +0.060    372
+rx inputs                  129        +0.460    +0.354    +0.367    0
+tx outputs                 129        +1.698    +0.571    +0.213    0
+AXI4-Stream                723        +0.926    +0.420    +0.264    0
+AHB                        87         +0.435    +0.168    +0.055    7
+inside ring_clk            14,313     +0.398    +0.175    +0.067    230
+inside hclk                78         +0.550    +0.317    +0.186    0
+inside rx_clk              2,118      +0.379    +0.193    +0.126    0
+inside port_clk            271        +0.641    +0.315    +0.173    0
 =========================  =========  ========  ========  ========  =========
 
 Shift mode:
@@ -272,48 +272,49 @@ Class                      Endpoints  ss (ns)   tt (ns)   ff (ns)   Under 0.1
 =========================  =========  ========  ========  ========  =========
 ring_clk to hclk           0          excepted  excepted  excepted  0
 hclk to ring_clk           0          excepted  excepted  excepted  0
-into the SRAMs (est.)      516        +0.382    +0.147    +0.071    3
-out of the SRAMs (est.)    290        +25.541   +25.315   +25.228   0
-scan chains                12,008     +0.424    +0.176    +0.070    97
-rx inputs                  129        +1.964    +1.188    +0.945    0
-tx outputs                 129        +1.863    +0.675    +0.281    0
-AXI4-Stream                723        +0.840    +0.427    +0.275    0
-AHB                        109        +0.511    +0.218    +0.097    2
-inside ring_clk            9,870      +0.418    +0.181    +0.063    89
-inside hclk                3          +0.720    +0.316    +0.170    0
-inside rx_clk              2,091      +0.526    +0.270    +0.153    0
-inside port_clk            136        +0.726    +0.318    +0.172    0
+into the SRAMs (est.)      516        +0.506    +0.230    +0.123    0
+out of the SRAMs (est.)    290        +25.592   +25.330   +25.243   0
+scan chains                12,009     +0.389    +0.150    +0.060    372
+rx inputs                  129        +2.155    +1.301    +1.018    0
+tx outputs                 129        +1.698    +0.571    +0.213    0
+AXI4-Stream                723        +0.926    +0.420    +0.264    0
+AHB                        107        +0.483    +0.192    +0.070    6
+inside ring_clk            9,870      +0.398    +0.175    +0.067    230
+inside hclk                5          +0.759    +0.340    +0.186    0
+inside rx_clk              2,091      +0.460    +0.217    +0.126    0
+inside port_clk            136        +0.726    +0.319    +0.173    0
 =========================  =========  ========  ========  ========  =========
 
-At ff the tightest paths are inside ring_clk (+0.063 ns, from
-u_context.ev_seq_drop into u_dest_counters), the scan link into
-u_slot_access.slot_crc_fix[4] (+0.070 ns), din0 of u_ras_context (+0.071
-ns, an estimate) and ahb_hwdata[2] (+0.079 ns). Sign-off reads hold at
-ff as +0.120 ns in both modes, on the scan link into
-u_ras_egress.taken_known (run record grade90-layout).
+At ff the tightest paths are in the AHB class (+0.055 ns, ahb_hwdata[15]
+into u_ahb_regs.cfg_sweep_interval[15]), the scan link into
+u_seg_queues.g_queue[15].head_cell[0] (+0.060 ns) and inside ring_clk
+(+0.067 ns, from u_insert_stage into u_slot_access.hold_cell[137]).
+Sign-off reads hold at ff as +0.125 ns in both modes, from u_insert_stage.free_cell[3] (run record
+grade90-candidate). The flow's timer, which these reports use, reads
+hold about 0.07 ns more pessimistic than sign-off.
 
 The hold buffers are counted as in section Hold buffers:
 
 =========================  =======  ==========  =========  ===============================
 Class                      Buffers  Area (um2)  Share (%)  Least slack at
 =========================  =======  ==========  =========  ===============================
-scan chains                509      3,800       0.549      ff, both modes
-rx inputs                  309      2,703       0.390      ff (291), tt (18), func
-tx outputs                 270      2,534       0.366      ff, both modes
-inside ring_clk            163      911         0.132      ff, both modes (157) or func (6)
-AHB                        8        59          0.008      ff, func
-into the SRAMs (est.)      6        23          0.003      ff, both modes
+scan chains                667      3,127       0.449      ff, both modes
+tx outputs                 307      2,399       0.345      ff, both modes
+rx inputs                  299      2,715       0.390      ff (293), tt (6), func
+inside ring_clk            319      1,348       0.194      ff, both modes (318) or func (1)
+AHB                        5        23          0.003      ff, func
 inside rx_clk              1        9           0.001      ff, func
-All hold buffers           1,266    10,037      1.45       budget 8%
+inside port_clk            1        4           0.001      ff, func
+All hold buffers           1,599    9,623       1.38       budget 8%
 =========================  =======  ==========  =========  ===============================
 
-The share is of the grade's 692,190 um2 of standard cells, against 1.19%
-for release 1.1. Unlike the base grade, the grade has buffers on the SRAM
-inputs (6) and many more inside ring_clk (163 against 10 in release
-1.0).
+The share is of the grade's 695,996 um2 of standard cells, against 1.19%
+for release 1.1. The grade needs more buffers on the scan links and
+inside ring_clk than release 1.1 (319 against 10 in release 1.0), and
+none on the SRAM inputs.
 
 At the shorter period a hold buffer must not eat into a path's setup
 margin. The buffers report counts the buffers on paths with under 10% of
-the period as setup slack at ss, and at func ss that is 0 of the 1,266
-(0 in shift as well). The hold buffers sit on port, scan and SRAM paths
-and on short paths inside ring_clk, all with plenty of setup slack.
+the period as setup slack at ss, and at func ss that is 0 of the 1,599
+(0 in shift as well). The hold buffers sit on port, scan and short
+ring_clk paths, all with plenty of setup slack.

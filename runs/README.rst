@@ -53,6 +53,7 @@ grade90-clock (1)  final, flow timer              +0.146    0.00      +0.058    
 grade90-clock (2)  final, flow timer              +0.140    0.00      +0.057     n/a       0      694,696 um2, 45.6% of the L
 grade90-clock (3)  sign-off, slack check only     +0.362    0.00      +0.117     n/a       n/a    694,696 um2, 45.6% of the L
 grade90-clock (4)  sign-off, slack check only     +0.443    0.00      +0.125     n/a       n/a    695,996 um2, 45.6% of the L
+grade90-candidate  three levels, all PASS         +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -85,7 +86,8 @@ stopped after its electrical check failed.
 The grade90 rows are the 90 MHz grade: release 1.1's layout timed with
 the grade's constraints, the grade's first layout (sign-off's timing,
 clock and frozen checks only), the layout with its early clock leaves
-delayed, and the clean-checkout run of all three levels. Overflow is
+delayed, and the clean-checkout runs of all three levels (grade90-signoff and,
+with the grade's own trees and bench patch, grade90-candidate). Overflow is
 that of the grade's own global route against the full track capacity.
 The grade90-clock rows are the grade's layout rebuilt at 79c1195, the
 layout with the new clock stage, and then sign-off's slack check on that

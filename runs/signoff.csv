@@ -18,19 +18,19 @@ kayagum_sar,wire_length_um,4.03074e+06
 kayagum_sar_90,bench_egress_bits_per_clock,64
 kayagum_sar_90,bench_ingress_bits_per_clock,64
 kayagum_sar_90,bench_transit_cycles,3
-kayagum_sar_90,cell_area_um2,692190
+kayagum_sar_90,cell_area_um2,695996
 kayagum_sar_90,core_area_um2,1.01691e+07
 kayagum_sar_90,die_area_um2,1.057e+07
-kayagum_sar_90,excepted_endpoints,13090
+kayagum_sar_90,excepted_endpoints,13088
 kayagum_sar_90,exceptions,25
-kayagum_sar_90,hold_slack_ns,0.120344
+kayagum_sar_90,hold_slack_ns,0.125305
 kayagum_sar_90,max_delays_ns,86.111
 kayagum_sar_90,period_ns,11.111
-kayagum_sar_90,power_mw,146.323
-kayagum_sar_90,setup_slack_ns,0.375786
-kayagum_sar_90,synth_cells,32411
+kayagum_sar_90,power_mw,144.942
+kayagum_sar_90,setup_slack_ns,0.442635
+kayagum_sar_90,synth_cells,32858
 kayagum_sar_90,timed_endpoints,61479
-kayagum_sar_90,wire_length_um,3.9495e+06
+kayagum_sar_90,wire_length_um,4.01598e+06
 kayagum_sar_eco1,bench_egress_bits_per_clock,64
 kayagum_sar_eco1,bench_ingress_bits_per_clock,64
 kayagum_sar_eco1,bench_transit_cycles,3
