@@ -19,29 +19,6 @@ clock_tree_synthesis -root_buf $clock_tree_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew_ns -max_skew $clock_max_skew_ns -apply_ndr $clock_ndr
 remove_port_buffers $scan_domains
 release_clock_gates *__sdlclkp_*
-buffer_clock_mux_outputs $scan_domains $clock_root_buffer
-split_clock_nets $scan_domains $clock_split_slew_ns
-
-# hclk has a shallow tree, and its flops read ring_clk registers directly
-match_clock_latency hclk ring_clk $clock_delay_buffer $clock_latency_tolerance_ns
-
-# Port budgets follow the tree
-set ::clock_tree_built 1
-read_constraints
-free_scan_enable
-
-detailed_placement
-check_placement -verbose
-global_connect
-check_supplies
-
-# Reports
-estimate_parasitics -placement
-foreach corner [dict keys $corner_libs] {
-  puts "Clock latency at $corner"
-  report_clock_latency -scenes $corner
-}
-report_cts -out_file $build/reports/clock_tree.rpt
-report_corner_slack
+finish_clock_trees
 
 save_stage clock

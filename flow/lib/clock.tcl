@@ -496,3 +496,35 @@ proc delay_early_leaves {clock buffer limit} {
   puts [format "%s: %d leaf nets more than %.2f ns ahead of the mean %.3f ns got a delay buffer" \
     $clock $index $limit $mean]
 }
+
+# Steps after the tree builder, the same at every grade: mux outputs,
+# split nets and hclk's latency, then the port budgets against the built
+# trees, legal placement and the reports
+proc finish_clock_trees {} {
+  global scan_domains clock_root_buffer clock_split_slew_ns clock_delay_buffer \
+    clock_latency_tolerance_ns corner_libs build
+  buffer_clock_mux_outputs $scan_domains $clock_root_buffer
+  split_clock_nets $scan_domains $clock_split_slew_ns
+
+  # hclk has a shallow tree, and its flops read ring_clk registers directly
+  match_clock_latency hclk ring_clk $clock_delay_buffer $clock_latency_tolerance_ns
+
+  # Port budgets follow the tree
+  set ::clock_tree_built 1
+  read_constraints
+  free_scan_enable
+
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supplies
+
+  # Reports
+  estimate_parasitics -placement
+  foreach corner [dict keys $corner_libs] {
+    puts "Clock latency at $corner"
+    report_clock_latency -scenes $corner
+  }
+  report_cts -out_file $build/reports/clock_tree.rpt
+  report_corner_slack
+}
