@@ -280,6 +280,8 @@ def main():
         total_count += group["count"]
         total_area += group["area"]
     rows.append(["all hold buffers", total_count, "%.0f" % total_area, "%.2f" % (100 * total_area / standard), ""])
+    rows.append(["other standard cells", "", "%.0f" % (standard - total_area),
+                 "%.2f" % (100 * (standard - total_area) / standard), ""])
     lines = []
     if args.label:
         lines += [args.label, ""]
