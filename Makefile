@@ -10,6 +10,7 @@ help:
 	@echo "make model       protocol models"
 	@echo "make scan-shift  scan shift through every chain on the netlist"
 	@echo "make reset-xcheck four-state reset simulation"
+	@echo "make ahb-pipeline pipelined AHB transfers on the 90 MHz grade's RTL"
 	@echo "make synth       synthesis"
 	@echo "make place       flow through global placement"
 	@echo "make ci          what CI runs"
@@ -134,4 +135,4 @@ signoff-kayagum_sar_90:
 .PHONY: ci
 ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad \
   test-clock-targets test-hold-buffers test-hold-report eco-bench eco-synth eco-equiv eco-early \
-  grade-bench grade-synth grade-equiv grade-early test-compare-abstracts
+  grade-bench ahb-pipeline test-ahb-pipeline-bad grade-synth grade-equiv grade-early test-compare-abstracts

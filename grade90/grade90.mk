@@ -46,6 +46,34 @@ grade-bench: $(GRADE_DESIGN)
 grade-early: $(GRADE_SYNTH_NETLIST)
 	signoff run $(GRADE_CONFIG) --early $(GRADE_SYNTH_NETLIST) --out $(BUILD)/signoff-grade90-early
 
+# Pipelined AHB transfers on the grade's RTL, and the bad case, a copy whose
+# read mux no longer forwards the write in its data phase. That copy must
+# fail on the first read right after a write to the same register.
+GRADE_AHB_PIPELINE := $(GRADE_BUILD)/checks/ahb_pipeline
+GRADE_AHB_BAD := $(GRADE_BUILD)/checks/ahb_pipeline_bad
+
+.PHONY: ahb-pipeline test-ahb-pipeline-bad
+
+ahb-pipeline: $(GRADE_DESIGN) $(CHECK_MODELS)
+	@$(AHB_PIPELINE) --label "grade RTL" --out $(GRADE_AHB_PIPELINE)/rtl --design $(GRADE_RTL_FILES)
+
+test-ahb-pipeline-bad: $(GRADE_DESIGN) $(CHECK_MODELS)
+	@rm -rf $(GRADE_AHB_BAD)
+	@mkdir -p $(GRADE_AHB_BAD)
+	@cp -r $(GRADE_BUILD)/rtl $(GRADE_AHB_BAD)/
+	@sed -i -e '/read_value = /s/ctrl_next/{cfg_master, cfg_enable}/' \
+	  -e '/read_value = /s/\b\(node_id\|quota\|token_timeout\|sweep_interval\)_next\b/cfg_\1/' \
+	  $(GRADE_AHB_BAD)/rtl/ahb_regs.sv
+	@changed=$$(diff $(GRADE_BUILD)/rtl/ahb_regs.sv $(GRADE_AHB_BAD)/rtl/ahb_regs.sv | grep -c '^>'); \
+	if [ "$$changed" -ne 5 ] || grep -q 'read_value = .*_next' $(GRADE_AHB_BAD)/rtl/ahb_regs.sv; then \
+	  echo "test-ahb-pipeline-bad: the read mux kept its forwarding ($$changed lines changed)"; exit 1; fi
+	@if $(AHB_PIPELINE) --label "grade RTL without forwarding" --out $(GRADE_AHB_BAD)/sim \
+	    --design $(patsubst $(GRADE_BUILD)/%,$(GRADE_AHB_BAD)/%,$(GRADE_RTL_FILES)) > $(GRADE_AHB_BAD).log 2>&1; then \
+	  echo "ahb-pipeline passed the RTL without forwarding"; exit 1; fi
+	@grep -E '^AHB PIPELINE FAIL: .*, write then read of the same register, read QUOTA: ahb_hrdata ' $(GRADE_AHB_BAD).log \
+	  || { echo "ahb-pipeline did not fail on the first read right after a write"; cat $(GRADE_AHB_BAD).log; exit 1; }
+	@echo "ahb-pipeline: the RTL without forwarding failed as expected"
+
 # The slip run on the grade's bench at ring periods around the grade's,
 # with the bench fragment in the copy's folder. The slip phases last a
 # fixed time, so the fill that they leave, and with it the relocks, moves
@@ -85,7 +113,8 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_SYNTH_NETLIST)
 GRADE_SIGNOFF_OUT := $(BUILD)/signoff/kayagum_sar_90
 GRADE_CHECK_LEVEL = $(GRADE_LEVEL) CHECK_NETLIST=$(GRADE_FLOW)/final.v CHECK_FLOW_STAGE=$(GRADE_FLOW)/final.def \
   -o $(GRADE_FLOW)/final.def -o $(GRADE_FLOW)/final.gds
-GRADE_OWN_CHECKS := check-floorplan clock-targets hold-buffers scan-shift reset-xcheck hold-report lef-readback
+GRADE_OWN_CHECKS := check-floorplan clock-targets hold-buffers scan-shift reset-xcheck ahb-pipeline-netlist \
+  hold-report lef-readback
 
 .PHONY: grade-own-checks grade-compare-abstract test-compare-abstracts
 

@@ -1,4 +1,5 @@
-# Netlist simulations: scan shift through every chain, and reset from X
+# Netlist simulations: scan shift through every chain, reset from X, and
+# pipelined AHB transfers
 
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
@@ -28,8 +29,9 @@ $(CHECKS_BUILD)/models/%.v: $(CHECK_SRAM_DIR)/%.v
 
 SCAN_SHIFT := python3 scripts/scan_shift/run.py --chains $(CHECK_CHAINS) --simulator "$(SIM_FOURSTATE)"
 RESET_XCHECK := python3 scripts/reset_xcheck/run.py --simulator "$(SIM_FOURSTATE)" --models $(CHECK_MODELS)
+AHB_PIPELINE := python3 scripts/ahb_pipeline/run.py --simulator "$(SIM_FOURSTATE)" --models $(CHECK_MODELS)
 
-.PHONY: scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad
+.PHONY: scan-shift reset-xcheck ahb-pipeline-netlist test-scan-shift-bad test-reset-xcheck-bad
 
 # Scan shift
 scan-shift: $(CHECK_FLOW_STAGE) $(CHECK_MODELS)
@@ -42,6 +44,12 @@ reset-xcheck: $(CHECK_FLOW_STAGE) $(CHECK_MODELS) $(RTL_FILES)
 	$(RESET_XCHECK) --label netlist --out $(CHECKS_BUILD)/reset_xcheck/netlist --design $(CHECK_NETLIST) || status=1; \
 	$(RESET_XCHECK) --label RTL --out $(CHECKS_BUILD)/reset_xcheck/rtl --design $(RTL_FILES) || status=1; \
 	exit $$status
+
+# Pipelined AHB transfers on the netlist. The bench expects the first
+# transfer after hrst_n to wait one cycle, as it does from release 1.1 on,
+# so only the 90 MHz grade's level runs it (grade90/grade90.mk).
+ahb-pipeline-netlist: $(CHECK_FLOW_STAGE) $(CHECK_MODELS)
+	@$(AHB_PIPELINE) --label netlist --out $(CHECKS_BUILD)/ahb_pipeline/netlist --design $(CHECK_NETLIST)
 
 # Bad cases, each of which must fail on the chain or output that was broken.
 # Chain 12 loses a flop and comes out one cycle short, and chain 11 has a
