@@ -239,7 +239,7 @@ the fix now in the plan and the patch.
      - reported serious, not a fault
      - The read mux already forwards the write data of a write in its data
        phase (1.0 behaviour, now stated in the specification).
-     - the specification only. The bench's AHB master does not pipeline transfers, so no run tests it
+     - make ahb-pipeline (reads right after writes to the same register, also at the first edge after hrst_n) on the 90 MHz grade's RTL, and on its final netlist in make signoff
    * - E6
      - The start count can land two cycles after the live flag (one cycle
        from the crossing bound, one from a late first stage), and
