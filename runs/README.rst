@@ -54,6 +54,8 @@ grade90-clock (2)  final, flow timer              +0.140    0.00      +0.057    
 grade90-clock (3)  sign-off, slack check only     +0.362    0.00      +0.117     n/a       n/a    694,696 um2, 45.6% of the L
 grade90-clock (4)  sign-off, slack check only     +0.443    0.00      +0.125     n/a       n/a    695,996 um2, 45.6% of the L
 grade90-candidate  three levels, all PASS         +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
+release-2.0 (1)    SIGNOFF PASS, three levels     +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
+release-2.0 (2)    SIGNOFF PASS, --release        +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -94,6 +96,10 @@ layout with the new clock stage, and then sign-off's slack check on that
 layout and on the one with repair's setup margin at 0.25 ns. The first
 two give the flow timer's slacks on extraction, as the ECO stage reads
 them. The overflow against the full capacity was not read.
+The release-2.0 rows give the grade's level, from the clean-checkout
+``make signoff`` of all three levels and the release run on its build.
+In the first, releases 1.0 and 1.1 gave the figures of their records
+again, byte for byte.
 The release-1.1 rows give release 1.1's level. In the same first run
 release 1.0's level gave the figures of release-1.0 again.
 
