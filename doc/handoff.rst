@@ -100,24 +100,33 @@ the outline, every pin and the clock trees. The clock latencies move only
 where new flops load a leaf of a tree, by up to 0.114 ns on one port_clk leaf (run record
 eco1-layout).
 
-90 MHz grade
-------------
+Release 2.0, the 90 MHz grade
+-----------------------------
 
-The 90 MHz grade, level ``kayagum_sar_90``, is release 1.1's function on
-a layout of its own (Integration notes, section 90 MHz grade). Its views
-are the same set under build/grade90/views/, with the same file names:
-kayagum_sar.odb, .def, .gds, .lef and .v, Liberty and SPEF at ss, tt and
-ff, the SDC of func and shift, and the two hold reports. ``make
-grade-views`` builds them. It copies the frozen sources to build/grade90/
-with release 1.1's patches and the grade's own, synthesizes them at the
-grade's periods, lays the grade out under build/grade90/flow and writes
-the views with the same view scripts and the grade's constraints.
+Release 2.0 is the 90 MHz grade, level ``kayagum_sar_90``, release 1.1's
+function on a layout of its own (Integration notes, section Release 2.0,
+the 90 MHz grade). Its views are the same set under build/grade90/views/,
+with the same file names: kayagum_sar.odb, .def, .gds, .lef and .v,
+Liberty and SPEF at ss, tt and ff, the SDC of func and shift, and the two
+hold reports. ``make grade-views`` builds them. It copies the frozen
+sources to build/grade90/ with release 1.1's patches and the grade's own,
+synthesizes them at the grade's periods, lays the grade out under
+build/grade90/flow and writes the views with the same view scripts and
+the grade's constraints.
+
+The release views are those of the release run (run record
+release-2.0). ``make signoff`` from a clean checkout of commit 2d650b3
+built the layout and then the views with the same commit's scripts, and
+the LEF read-back and the abstract comparison passed on them. The
+hold-buffer report gives the hold buffers' area by class and, on a row
+of its own, the rest of the standard-cell area, so the hold-buffer area
+stands apart from the rest of the netlist.
 
 The grade keeps release 1.1's outline and pins, so its abstract has the
 same pins, layers and shapes as release 1.1's. ``make
 grade-compare-abstract`` compares the two abstracts, and ``make signoff``
 runs it with the grade's other checks. The placement and the clock trees
-are new, so the clock latencies and the Liberty models differ from
-release 1.1's. The Integration notes (section 90 MHz grade) give the
-grade's latencies, and the Hold timing document (section 90 MHz grade)
-its hold reports.
+are new, so the clock latencies, the Liberty models and the scan chain
+order differ from release 1.1's. The Integration notes give the grade's
+latencies, and the Hold timing document (section 90 MHz grade) its hold
+reports.

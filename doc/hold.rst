@@ -237,11 +237,11 @@ the hrst_n pin, whose release is timed as an AHB input.
 
 The 90 MHz grade has its own placement, clock trees and hold repair, and
 its two hold reports are written by the same script and classes under
-build/grade90/views/. The tables below come from ``make grade-views`` on
-the grade's layout of commit 2b0f70d (layout of 15:02 UTC, reported at
-15:11 UTC on 2026-12-23, in the working build). The clean checkout of
-run record grade90-candidate built the same final DEF and netlist,
-byte for byte. Endpoints are counted at ff, and the last column counts
+build/grade90/views/. The tables below are release 2.0's, from the
+reports that ``make signoff`` wrote in the clean checkout of commit
+2d650b3 (layout of 20:52 UTC, reported at 20:54 UTC on 2026-12-23, run
+record release-2.0). That layout is byte for byte the one of run record
+grade90-candidate. Endpoints are counted at ff, and the last column counts
 endpoints under 0.1 ns at ff (none at ss or tt). No class has a negative
 slack.
 
@@ -289,8 +289,8 @@ At ff the tightest paths are in the AHB class (+0.055 ns, ahb_hwdata[15]
 into u_ahb_regs.cfg_sweep_interval[15]), the scan link into
 u_seg_queues.g_queue[15].head_cell[0] (+0.060 ns) and inside ring_clk
 (+0.067 ns, from u_insert_stage into u_slot_access.hold_cell[137]).
-Sign-off reads hold at ff as +0.125 ns in both modes, from u_insert_stage.free_cell[3] (run record
-grade90-candidate). The flow's timer, which these reports use, reads
+Sign-off reads hold at ff as +0.125 ns in both modes, from
+u_insert_stage.free_cell[3] (run record release-2.0). The flow's timer, which these reports use, reads
 hold about 0.07 ns more pessimistic than sign-off.
 
 The hold buffers are counted as in section Hold buffers:

@@ -240,76 +240,78 @@ what its fix needs.
 - The reset of ``ready_next_ok`` in ras_context. Every reader qualifies
   it with ``ready_nonempty``.
 
-90 MHz grade
-------------
+Release 2.0, the 90 MHz grade
+-----------------------------
 
-The 90 MHz grade, level ``kayagum_sar_90``, is release 1.1's node with
-ring_clk and rx_clk at 11.111 ns and hclk at 22.222 ns. port_clk stays at
-16 ns and scan_clk at 50 ns. The grade has its own placement, clock trees
-and routing, and the interface specification (section 90 MHz grade)
-gives its rates, budgets and times.
+Release 2.0 is the 90 MHz grade, level ``kayagum_sar_90``: release 1.1's
+node with ring_clk and rx_clk at 90 MHz, in release 1.1's outline and
+pins, with a layout of its own. It is signed off from commit 2d650b3
+(run record release-2.0). Release 1.1 stays the 75 MHz release, and a
+chip takes one grade or the other for both of its instances. The
+interface specification (section 90 MHz grade) gives the grade's rates,
+budgets and times.
 
-The whole ring
-~~~~~~~~~~~~~~
+Clocks
+~~~~~~
+
+============  ============  ============  =================================================
+Clock         Release 2.0   Release 1.1   Requirement
+============  ============  ============  =================================================
+ring_clk      11.111 ns     13.333 ns     from the chip clock generator, 50% duty cycle
+hclk          22.222 ns     26.666 ns     ring_clk divided by two in the same generator,
+                                          rising edges aligned at the pins
+rx_clk        11.111 ns     13.333 ns     forwarded by the deserializer with rx_data
+port_clk      16.0 ns       16.0 ns       from the MAC
+scan_clk      50.0 ns       50.0 ns       from the tester, used only with scan_mode high
+============  ============  ============  =================================================
 
 Every node and every SerDes of a ring must run at the grade's rate, so
 the two grades never share a ring. A 90 MHz node fed by a 75 MHz
 neighbour gets 5 words for every 6 that it reads, so its elastic buffer
 runs dry and it slips continually. At 90 MHz each ring link carries 128 x
-90 MHz = 11.52 Gb/s.
+90 MHz = 11.52 Gb/s. The ID register reads 0x4B530001 in both grades, so
+software cannot tell the grades apart from the block.
 
-The ID register reads 0x4B530001 in both grades, so software cannot tell
-the grades apart from the block.
+No duty-cycle tolerance is specified, and the constraints assume exactly
+50%. The SRAMs give read data after the falling edge of ring_clk, so the
+read path to its register has half a cycle less the setup uncertainty,
+5.222 ns, and every 1% of duty error takes 0.111 ns from it.
 
-Outline, pins and supply
-~~~~~~~~~~~~~~~~~~~~~~~~
+Port budgets
+~~~~~~~~~~~~
 
-The outline, the pins, their order and layers, and the supply rings are
-those of release 1.1 (sections Outline, Pins and Supply), so either grade
-drops into the same place on the chip. The grade's static IR drop at
-sign-off is 1.03% on VGND and 0.92% on VPWR, with 6 mW taken for each
-SRAM macro, against 3%.
-
-Neighbours' budgets
-~~~~~~~~~~~~~~~~~~~
-
-The neighbours keep the 75 MHz figures at 90 MHz, since they are the
-same deserializer, serializer and AHB fabric at either grade.
+The neighbours keep the 75 MHz figures in nanoseconds, since they are the
+same deserializer, serializer, MAC and AHB fabric at either grade. They
+take a larger share of the shorter period.
 
 =====================  ========  =============================================  ============
 Ports                  Clock     The neighbour must                             Either grade
 =====================  ========  =============================================  ============
 rx_data, rx_start      rx_clk    drive them valid at most this long after       4.7 ns
-                                 rx_clk at the pin
-tx_data, tx_start      ring_clk  take at most this for its wire and setup       5.3 ns
+                                 rx_clk at the pin, and at least 0.6 ns
+tx_data, tx_start      ring_clk  take at most this for its wire and setup,      5.3 ns
+                                 and get 0.5 ns of hold
+s_axis_*, m_axis_*     port_clk  drive inputs at most this long after           7.2 ns
+                                 port_clk (1.0 ns at least), and take at most
+                                 this for the outputs
 ahb_* inputs, hrst_n   hclk      drive them valid at most this long after hclk  13.3 ns
 ahb_* outputs          hclk      take at most this for its wire and setup       13.3 ns
 =====================  ========  =============================================  ============
 
-The receive window stays 0.6 to 4.7 ns after rx_clk, the serializer
-still gets 0.5 ns of hold on the tx outputs, and hrst_n must still rise
-synchronously to hclk. AXI4-Stream keeps its 7.2 ns each way, because
-port_clk is the MAC's and does not change.
+hrst_n must still rise synchronously to hclk, within the AHB input
+budget.
 
-Duty cycle
-~~~~~~~~~~
-
-ring_clk must have a 50% duty cycle. No tolerance is specified, and the
-constraints assume exactly 50%. The SRAMs give read data after the
-falling edge, so the read path to its register has half a cycle less the
-setup uncertainty, 5.222 ns, and every 1% of duty error takes 0.111 ns
-from it.
-
-Clocks
-~~~~~~
+Clock latencies
+~~~~~~~~~~~~~~~
 
 The grade's trees follow the plan of release 1.1, with three clkbuf_4
 delay cells ahead of the hclk mux instead of five, and scan_clk drives
 the lines to the rx_clk and port_clk muxes from its pin without a shared
 buffer. The chip's clock tree must balance against the grade's own
-latencies below, not release 1.1's. They are in ns from extraction with
-the kit's rules for each corner, as in section Clocks, without OCV
-derates, on the layout of run record grade90-candidate.
+latencies below, not release 1.1's. They are the mean and the latest
+arrival at the registers and SRAM clock pins in ns, from extraction with
+the kit's rules for each corner (max at ss, nominal at tt, min at ff),
+without OCV derates, on the layout of the release run.
 
 ==========  =====  ==============  ==============  ==============
 Clock       Mode   ss mean / max   tt mean / max   ff mean / max
@@ -323,6 +325,47 @@ hclk        shift  2.331 / 2.363   1.299 / 1.312   0.884 / 0.890
 rx_clk      shift  2.989 / 3.045   1.673 / 1.707   1.129 / 1.149
 port_clk    shift  2.956 / 2.978   1.655 / 1.698   1.117 / 1.161
 ==========  =====  ==============  ==============  ==============
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The supply rings, their joining rules and the grid are those of
+release 1.1 (section Supply). For the IR figure each SRAM macro is taken
+to draw 6 mW, the 5 mW of the 75 MHz grade scaled with the clock. On the
+bench's workload the sign-off command gives the block 144.9 mW at tt.
+Of this, 106.9 mW is in the ten SRAMs, as the power that their typical
+Liberty gives on the workload plus the 6 mW taken for each. The static
+drop is 1.03% on VGND and 0.92% on VPWR, against 3%. These figures rest on the assumed SRAM power and are
+estimates.
+
+What changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ring_clk and rx_clk run at 90 MHz and hclk at 45 MHz.
+- The placement, clock trees and routing are new, so the clock
+  latencies above, the Liberty models, the SPEF and the hold figures
+  are the grade's own (Hold timing, section 90 MHz grade).
+- The netlist is synthesized at the grade's periods and has
+  32,858 standard cells, where release 1.1 has 32,076.
+- The scan chains keep their count, their domains and their ports, but
+  their order and lengths follow the new placement (77 hclk flops on
+  chain 11, 781 port_clk flops on chain 15). Test patterns must be
+  generated again from the grade's chain list.
+- Power rises with the clock, and the hold buffers number 1,599 (1.38% of the standard-cell area).
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- The outline, every pin, the pin order, the pin layers and the supply
+  rings. The grade's abstract has the same pins, layers and shapes as
+  release 1.1's, and ``make signoff`` compares the two.
+- The function. The RTL is release 1.1's, with the same registers,
+  counters, ID value and reset rules (Resets, and the interface
+  specification, sections Resets and Registers), including the wait
+  after hrst_n and its synchronous rise.
+- The port budgets in nanoseconds, the receive window and the
+  serializer's hold.
+- The scan protocol: scan_mode, scan_en and scan_clk at 20 MHz.
 
 The grade's hand-off views are under build/grade90/views/, with the file
 names of release 1.1's (Hand-off views, section 90 MHz grade).

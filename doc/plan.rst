@@ -558,7 +558,7 @@ macros' typical Liberty gives at most 0.529 ns from the falling edge to
 dout1, which leaves 4.694 ns for the wire and the register, but the
 figure rests on the typical view alone. The half cycle assumes a 50% duty
 cycle on ring_clk, as the constraints do, and every 1% of duty error
-takes 0.111 ns from it (Integration notes, section 90 MHz grade). The
+takes 0.111 ns from it (Integration notes, section Release 2.0, the 90 MHz grade). The
 macro clock pins stay on the register tree at the latency of the flops
 around them.
 
@@ -594,12 +594,12 @@ Layout results
 ~~~~~~~~~~~~~~
 
 The grade's first layout met timing at sign-off with no RTL change (run
-record grade90-layout). The layout of the release candidate (run record
-grade90-candidate) has the clock stage below and lets timing repair aim
+record grade90-layout). The layout of release 2.0 (run records
+grade90-candidate and release-2.0) has the clock stage below and lets timing repair aim
 at 0.25 ns of setup margin on the flow's timer, which reads setup at ss
 about 0.23 ns worse than sign-off. Sign-off gives it a worst setup slack
 of +0.443 ns at func ss, on the payload CRC path from the ingress
-FIFO's read pointer into seg_writer's fin_crc, and a worst hold slack of
+FIFO's read pointer into seg_writer's CRC, and a worst hold slack of
 +0.125 ns at ff.
 
 The grade's clock stage has a script of its own. The clock gates are
@@ -612,7 +612,7 @@ a clkbuf_4 delay cell. None does now. The scan_clk pin drives the lines
 to the rx_clk and port_clk muxes and the hclk mux directly, without the
 shared buffer of the base grade, which takes 0.15 ns off rx_clk and
 port_clk in shift mode and adds 0.08 ns to ring_clk. On the routed
-layout of the release candidate the largest insertion delay is 3.097 ns
+layout of release 2.0 the largest insertion delay is 3.097 ns
 (ring_clk, shift, ss), within our aim of 3.2 ns, ring_clk's skew at ss is
 0.268 ns and the ring_clk to hclk gap 0.043 ns (run records grade90-clock
-and grade90-candidate).
+and release-2.0).
