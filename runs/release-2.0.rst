@@ -188,6 +188,10 @@ against the aim of 20 minutes. The longest steps were the ECO's bench
 early check of the base level (102 s). The AHB test and its bad case ran
 after the grade's bench.
 
+A fresh clone of 0ef325d, which adds only this record and documents to
+2d650b3, passed the same 26 steps in 12 minutes 47 seconds with an empty
+HOME.
+
 Not run
 -------
 
