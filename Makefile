@@ -62,6 +62,7 @@ include formal/formal.mk
 -include flow/views.mk
 include eco/eco.mk
 include grade90/grade90.mk
+include spares/spares.mk
 
 # Sign-off command runs, each in its own folder
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -81,9 +82,10 @@ early: $(BUILD)/flow/placed.def
 # step runs, and the target fails at the end if one of them failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv, and LEVEL=NAME
 # runs one level alone. Release 1.1's ECO (eco/eco.mk) starts from release
-# 1.0's layout, and the 90 MHz grade (grade90/grade90.mk) compares its
-# abstract with release 1.1's, so a level builds the layouts that it needs.
-SIGNOFF_LEVELS := $(DESIGN) kayagum_sar_eco1 kayagum_sar_90
+# 1.0's layout, the 90 MHz grade (grade90/grade90.mk) compares its abstract
+# with release 1.1's, and release 2.1's spares (spares/spares.mk) start from
+# release 2.0's layout, so a level builds the layouts that it needs.
+SIGNOFF_LEVELS := $(DESIGN) kayagum_sar_eco1 kayagum_sar_90 kayagum_sar_90_eco1
 LEVEL ?= $(SIGNOFF_LEVELS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
@@ -94,6 +96,7 @@ SIGNOFF_OWN_CHECKS := check-floorplan clock-targets hold-buffers \
 LEVEL_BUILDS_$(DESIGN) := gds $(VIEW_FILES)
 LEVEL_BUILDS_kayagum_sar_eco1 := eco-gds eco-views
 LEVEL_BUILDS_kayagum_sar_90 := grade-gds grade-views eco-views
+LEVEL_BUILDS_kayagum_sar_90_eco1 := spare-gds spare-views grade-views
 
 # The sign-off command on one level, with its log, as a recipe line:
 # $(call signoff_level,CONFIG,OUT,LOG); it leaves status=1 unless the
@@ -131,8 +134,14 @@ signoff-kayagum_sar_90:
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
+signoff-kayagum_sar_90_eco1:
+	@status=0; \
+	$(call signoff_level,$(SPARE_CONFIG),$(SPARE_SIGNOFF_OUT),$(BUILD)/signoff-spares.log); \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	exit $$status
+
 # What CI runs, step by step (.ci/run calls each prerequisite in turn)
 .PHONY: ci
 ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad \
   test-clock-targets test-hold-buffers test-hold-report eco-bench eco-synth eco-equiv eco-early \
-  grade-bench ahb-pipeline test-ahb-pipeline-bad grade-synth grade-equiv grade-early test-compare-abstracts
+  grade-bench ahb-pipeline test-ahb-pipeline-bad grade-synth grade-equiv grade-early spare-early test-compare-abstracts

@@ -198,7 +198,7 @@ clock-targets: $(FLOW_BUILD)/final.def
 	  $(foreach lib,$(filter %.lib,$(SRAM_VIEWS)),--macro-liberty $(lib)) --out $(FLOW_BUILD)/clock_targets
 
 hold-buffers: $(FLOW_BUILD)/final.def
-	python3 scripts/hold_buffers.py $< $(foreach lef,$(CELL_LEFS) $(filter %.lef,$(SRAM_VIEWS)),--lef $(lef))
+	python3 scripts/hold_buffers.py $< $(foreach lef,$(CELL_LEFS) $(filter %.lef,$(SRAM_VIEWS)),--lef $(lef)) $(HOLD_BUFFER_ARGS)
 
 # Each bad case must fail, and on the figures that it was made to break
 test-clock-targets:

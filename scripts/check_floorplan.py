@@ -204,6 +204,7 @@ class Checker:
         self.sizes = sizes
         self.outputs = outputs
         self.inputs = inputs
+        self.spares = None
         self.failed = []
         xs = [point[0] for point in layout.die]
         ys = [point[1] for point in layout.die]
@@ -491,9 +492,20 @@ class Checker:
             lengths[seen.pop()].append(len(flops))
         unchained = [name for name, (master, place) in self.layout.components.items()
                      if "SCD" in self.inputs.get(master, ()) and name not in chained]
+        # Spare flops stay off the chains with clock and scan enable tied
+        spares = [name for name in unchained if fnmatch.fnmatchcase(name, self.spares)] if self.spares else []
+        for name in spares:
+            pins = self.inst_nets[name]
+            for pin in ("CLK", "SCE"):
+                source = self.driver(pins[pin]) if pins.get(pin) else None
+                if source is None or source[0] == "PIN" or "conb" not in self.layout.components[source[0]][0]:
+                    faults.append("spare flop %s has %s off its tie cell" % (name, pin))
+        unchained = [name for name in unchained if name not in spares]
         if unchained:
             faults.append("%d scan flops on no chain, first %s" % (len(unchained), unchained[0]))
         summary = ", ".join("%s %s" % (domain, "+".join(map(str, lengths[domain]))) for domain in domains if lengths[domain])
+        if spares:
+            summary += "; %d spare flops off the chains, clock and scan enable tied" % len(spares)
         self.report("chains", faults, "%d chains: %s" % (sum(map(len, lengths.values())), summary or "none"))
 
     def check_layers(self):
@@ -518,6 +530,7 @@ def main():
     parser.add_argument("--settings", action="append", required=True,
                         help="settings files, each later one overriding the earlier")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and SRAMs)")
+    parser.add_argument("--spares", help="name pattern of the spare flops, which stay off the chains")
     options = parser.parse_args()
 
     settings = {}
@@ -532,6 +545,7 @@ def main():
     sizes, outputs, inputs = read_lef(lefs)
     layout = Def(options.def_file)
     checker = Checker(layout, settings, sizes, outputs, inputs)
+    checker.spares = options.spares
     for check in (checker.check_die, checker.check_utilization, checker.check_quarter, checker.check_pins,
                   checker.check_orientation, checker.check_channels, checker.check_chains, checker.check_layers):
         try:

@@ -52,6 +52,7 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF files with the cells' sizes")
     parser.add_argument("--prefix", default="hold_buffer_", help="name prefix that only hold repair uses")
+    parser.add_argument("--spares", help="name prefix of spare cells, whose area is also left out")
     parser.add_argument("--limit", type=float, default=8.0, help="percent of the standard-cell area")
     args = parser.parse_args()
 
@@ -72,6 +73,7 @@ def main():
     standard = 0.0
     hold = 0.0
     count = 0
+    spare = 0.0
     for name, master in components:
         kind, area = cells[master]
         if kind in LEFT_OUT:
@@ -80,6 +82,8 @@ def main():
         if name.startswith(args.prefix):
             hold += area
             count += 1
+        if args.spares and name.startswith(args.spares):
+            spare += area
     if standard == 0:
         print("FAIL hold buffers: no standard cells in %s" % args.def_file)
         return 2
@@ -87,6 +91,13 @@ def main():
     share = 100 * hold / standard
     figures = "%d cells named %s*, %.0f um2, %.2f%% of %.0f um2 of standard cells (limit %.1f%%)" % (
         count, args.prefix, hold, share, standard, args.limit)
+    if args.spares:
+        if spare == 0:
+            print("FAIL hold buffers: no cells named %s* in %s" % (args.spares, args.def_file))
+            return 2
+        share = max(share, 100 * hold / (standard - spare))
+        figures += "; %.2f%% of the %.0f um2 without the %.0f um2 of %s* cells" % (
+            100 * hold / (standard - spare), standard - spare, spare, args.spares)
     if share > args.limit:
         print("FAIL hold buffers: " + figures)
         return 1
