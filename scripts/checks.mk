@@ -35,7 +35,7 @@ AHB_PIPELINE := python3 scripts/ahb_pipeline/run.py --simulator "$(SIM_FOURSTATE
 
 # Scan shift
 scan-shift: $(CHECK_FLOW_STAGE) $(CHECK_MODELS)
-	@$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift $(CHECK_MODELS)
+	@$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift $(SCAN_SHIFT_ARGS) $(CHECK_MODELS)
 
 # Reset from X, on the netlist and on the RTL
 reset-xcheck: $(CHECK_FLOW_STAGE) $(CHECK_MODELS) $(RTL_FILES)

@@ -79,7 +79,7 @@ $(SPARE_FLOW)/final.gds: $(call signature,spares_gds)
 
 # The flow's rules on the spares' build, with the grade's block folder and
 # constraints. The inner make takes the layout and GDS as made.
-SPARE_LEVEL = $(GRADE_LEVEL) BUILD=$(SPARE_BUILD) HOLD_BUFFER_ARGS="--spares spare_g" \
+SPARE_LEVEL = $(GRADE_LEVEL) BUILD=$(SPARE_BUILD) HOLD_BUFFER_ARGS="--spares spare_g" SCAN_SHIFT_ARGS="--spares spare_g" \
   CHECK_NETLIST=$(SPARE_FLOW)/final.v CHECK_FLOW_STAGE=$(SPARE_FLOW)/final.def \
   -o $(SPARE_FLOW)/final.def -o $(SPARE_FLOW)/final.gds
 
@@ -109,7 +109,8 @@ spare-compare-abstract:
 # Every check runs, and the target fails at the end if one of them failed
 spare-own-checks: spare-views
 	@status=0; \
-	for check in spare-check-floorplan $(SPARE_OWN_CHECKS) spare-check spare-compare-abstract; do \
+	for check in spare-check-floorplan test-spare-check-floorplan $(SPARE_OWN_CHECKS) spare-check test-spare-check-bad \
+	    spare-compare-abstract; do \
 	  echo "==== $$check on release 2.1"; \
 	  case $$check in spare-*) level=;; *) level='$(SPARE_LEVEL)';; esac; \
 	  eval $(MAKE) --no-print-directory $$check $$level || { status=1; echo "==== $$check on release 2.1 FAILED"; }; \
@@ -123,3 +124,19 @@ spare-early: $(GRADE_SYNTH_NETLIST)
 	signoff run $(SPARE_CONFIG) --early $(GRADE_SYNTH_NETLIST) --out $(BUILD)/signoff-spares-early
 
 -include spares/checks.mk
+
+# The floorplan check's bad case for the spares: a spare flop whose clock
+# pin has left its tie net must fail the chains check
+SPARE_FLOORPLAN_BAD := $(SPARE_BUILD)/checks/floorplan_bad
+.PHONY: test-spare-check-floorplan
+test-spare-check-floorplan: $(SPARE_FLOW)/eco.def
+	@mkdir -p $(SPARE_FLOORPLAN_BAD)
+	@sed 's/ ( spare_g001_flop0 CLK )//' $< > $(SPARE_FLOORPLAN_BAD)/eco.def
+	@! cmp -s $< $(SPARE_FLOORPLAN_BAD)/eco.def || { echo "test-spare-check-floorplan: no clock pin of spare_g001_flop0 to cut"; exit 1; }
+	@if python3 scripts/check_floorplan.py --settings $(BASE_FLOW_DIR)/settings.tcl --settings $(GRADE_FLOW_DIR)/settings.tcl \
+	    --spares 'spare_g*_flop*' $(SPARE_FLOORPLAN_BAD)/eco.def > $(SPARE_FLOORPLAN_BAD).log 2>&1; then \
+	  echo "check_floorplan passed a spare flop with an open clock pin"; exit 1; fi
+	@grep -q "spare flop spare_g001_flop0 has CLK off its tie cell" $(SPARE_FLOORPLAN_BAD).log \
+	  || { echo "check_floorplan failed for another reason"; cat $(SPARE_FLOORPLAN_BAD).log; exit 1; }
+	@rm $(SPARE_FLOORPLAN_BAD)/eco.def
+	@echo "check_floorplan: the spare flop with an open clock pin failed as expected"

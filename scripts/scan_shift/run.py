@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--chains", required=True, type=Path, help="chain list from the flow")
     parser.add_argument("--out", required=True, type=Path, help="build folder of this run")
     parser.add_argument("--simulator", default="", help="four-state simulator command")
+    parser.add_argument("--spares", help="name prefix of spare flops, which stay off the chains")
     parser.add_argument("models", nargs="+", type=Path, help="cell and SRAM models")
     args = parser.parse_args()
 
@@ -73,6 +74,12 @@ def main():
     chains, domains = read_chains(args.chains)
     listed = {flop for flops in chains.values() for flop in flops}
     flops = netlist_scan_flops(args.netlist)
+    spares = {flop for flop in flops if args.spares and flop.startswith(args.spares)}
+    if args.spares and not spares:
+        fail(f"no spare flops named {args.spares}* in {args.netlist}")
+    if spares:
+        print(f"scan-shift: {len(spares)} spare flops of {args.netlist} stay off the chains")
+        flops -= spares
     if listed - flops:
         fail(f"{len(listed - flops)} listed flops are not in {args.netlist}, "
              f"for example {sorted(listed - flops)[0]}")
