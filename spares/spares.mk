@@ -112,7 +112,7 @@ spare-own-checks: spare-views
 	for check in spare-check-floorplan test-spare-check-floorplan $(SPARE_OWN_CHECKS) spare-check test-spare-check-bad \
 	    spare-compare-abstract; do \
 	  echo "==== $$check on release 2.1"; \
-	  case $$check in spare-*) level=;; *) level='$(SPARE_LEVEL)';; esac; \
+	  case $$check in spare-*|test-spare-*) level=;; *) level='$(SPARE_LEVEL)';; esac; \
 	  eval $(MAKE) --no-print-directory $$check $$level || { status=1; echo "==== $$check on release 2.1 FAILED"; }; \
 	done; \
 	exit $$status
