@@ -85,12 +85,21 @@ SPARE_LEVEL = $(GRADE_LEVEL) BUILD=$(SPARE_BUILD) HOLD_BUFFER_ARGS="--spares spa
 
 spare-views: $(SPARE_FLOW)/final.def $(SPARE_FLOW)/final.gds
 	$(MAKE) --no-print-directory views $(SPARE_LEVEL)
+	@$(MAKE) --no-print-directory $(SPARE_BUILD)/views/$(DESIGN)_spare_cells.rpt
+
+# The spare cells' area, apart from the hold buffers and the rest, as a
+# view of its own
+$(eval $(call signature_of,spares_report,$(SPARE_FLOW)/final.def spares/check_spares.py))
+$(SPARE_BUILD)/views/$(DESIGN)_spare_cells.rpt: $(call signature,spares_report)
+	@mkdir -p $(@D)
+	@set -o pipefail; $(call SPARE_CHECK,$(SPARE_FLOW)/final.def) | grep -v '^checked in' > $@ || { rm -f $@; exit 1; }
+	@echo "spares: $@"
 
 # Sign-off of the level and the project's own checks
 SPARE_SIGNOFF_OUT := $(BUILD)/signoff/kayagum_sar_90_eco1
 SPARE_OWN_CHECKS := clock-targets hold-buffers scan-shift reset-xcheck ahb-pipeline-netlist hold-report lef-readback
 
-.PHONY: spare-check-floorplan spare-own-checks spare-compare-abstract
+.PHONY: spare-check-floorplan spare-own-checks spare-compare-abstract spare-compare-latencies
 
 # The floorplan check counts every cell, so it reads the layout before fill
 $(eval $(call signature_of,spares_def,$(SPARE_FLOW)/eco.odb eco/write_def.tcl))
@@ -102,6 +111,11 @@ spare-check-floorplan: $(SPARE_FLOW)/eco.def
 	python3 scripts/check_floorplan.py --settings $(BASE_FLOW_DIR)/settings.tcl --settings $(GRADE_FLOW_DIR)/settings.tcl \
 	  --spares 'spare_g*_flop*' $<
 
+# Every sink's clock latency against release 2.0's, from the clock-target
+# script's tables of both layouts
+spare-compare-latencies:
+	python3 spares/compare_latencies.py $(GRADE_FLOW)/clock_targets $(SPARE_FLOW)/clock_targets
+
 # Its abstract must drop into release 2.0's place
 spare-compare-abstract:
 	python3 scripts/compare_abstracts.py $(GRADE_BUILD)/views/$(DESIGN).lef $(SPARE_BUILD)/views/$(DESIGN).lef
@@ -109,8 +123,8 @@ spare-compare-abstract:
 # Every check runs, and the target fails at the end if one of them failed
 spare-own-checks: spare-views
 	@status=0; \
-	for check in spare-check-floorplan test-spare-check-floorplan $(SPARE_OWN_CHECKS) spare-check test-spare-check-bad \
-	    spare-compare-abstract; do \
+	for check in spare-check-floorplan test-spare-check-floorplan $(SPARE_OWN_CHECKS) spare-compare-latencies \
+	    spare-check test-spare-check-bad spare-compare-abstract; do \
 	  echo "==== $$check on release 2.1"; \
 	  case $$check in spare-*|test-spare-*) level=;; *) level='$(SPARE_LEVEL)';; esac; \
 	  eval $(MAKE) --no-print-directory $$check $$level || { status=1; echo "==== $$check on release 2.1 FAILED"; }; \
@@ -122,6 +136,14 @@ spare-own-checks: spare-views
 .PHONY: spare-early
 spare-early: $(GRADE_SYNTH_NETLIST)
 	signoff run $(SPARE_CONFIG) --early $(GRADE_SYNTH_NETLIST) --out $(BUILD)/signoff-spares-early
+
+# Picture of the routed layout with its spares, and the smaller copy in
+# doc/images that the README shows (ImageMagick)
+.PHONY: spare-layout-picture
+spare-layout-picture: $(SPARE_FLOW)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SPARE_FLOW)/final.def LAYOUT_PNG=$(SPARE_FLOW)/routed.png \
+	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(SPARE_FLOW)/logs/picture.log 2>&1
+	magick $(SPARE_FLOW)/routed.png -resize 800x -colors 128 doc/images/spares_routed.png
 
 -include spares/checks.mk
 
