@@ -421,3 +421,97 @@ measured loss and STATUS.FILL are compared with it on their own. Since
 the offsets are chosen so that at least three slots drop, the bar of
 three drops now fails only together with a relock that differs from the
 prediction.
+
+Release 2.1 spare-cell review
+-----------------------------
+
+The plan's section Spare cells was read against the requirements by a
+reviewer who had no part in it, with the layout of the spares at hand
+for recomputing figures. A second reading of the same two documents
+added rows S6 and S8 and the second case of S1. The spare flop's start
+state, the tie nets' load, the cover of every cell within 175 um, the
+area share, the clock wire of a used spare flop and the ID change were
+worked through and held. Nothing in the layout changed after the review.
+Every fix below is in the plan's text, for the next metal-only change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A used spare flop was to take the clock leaf of the nearest
+       register of its domain. Most registers sit behind a clock gate.
+       The nearest hclk register to spare_g022_flop0 is read_data[12],
+       12 um away, whose leaf clocks only on an AHB read, and the spare
+       nearest the hclk reset synchronizer would take the leaf of
+       cfg_sweep_interval[9], which clocks only on configuration writes,
+       so a new synchronizer stage there would never release hrst_n.
+     - serious
+     - The plan now gives the flop a leaf of the clock gate whose enable
+       it needs, or an ungated leaf for free-running state (or the gated
+       leaf with mux0 feeding Q back), which keeps the clock wire at
+       163 um at most.
+     - a fix's equivalence proof against its patched RTL and a gate-level
+       run in which the gate is off, which a fix's sign-off runs
+   * - S2
+     - The 175 um figure was derived for one nand2_2. Most fixes chain two
+       or more spares, and xor2_1 at 175 um costs 0.890 ns alone, so such a
+       fix costs 1.0 to 1.1 ns, as much as hclk's worst slack (+1.039 ns).
+     - minor
+     - The plan states the figure for one NAND2 or INV and gives the cost
+       of each kind. A fix on a path with less slack takes a nearer group
+       or the buf0 for the long wire.
+     - a fix's sign-off timing. Chains and slower kinds were not timed over
+       the whole block (listed as open)
+   * - S3
+     - The plan said that no existing net was routed again. 20 release 2.0
+       nets changed, 18 of them among the 94 with met1 over a spare, by a
+       met1 jog each, and net710 by a met3 jumper of 20 um.
+     - minor
+     - The plan's table gives the 20 nets, and the frozen goal bounds the
+       rerouted nets.
+     - the level's sign-off on its own extraction, and its frozen check's
+       nets_rerouted figure
+   * - S4
+     - The antenna margin of the tie nets was taken from the whole net's
+       gate area (4.45 um2). The ratio is taken per piece of metal, and a
+       met1 piece on one flop input allows about 82 um.
+     - minor
+     - Derivation corrected. The routed tie nets have 58 um of met1 at
+       most, and every fix runs the antenna check again.
+     - the sign-off command's antenna check on this level and on each fix
+   * - S5
+     - The plan had no rule for a register that sets to 1 (267 sdfstp in
+       the design). Tying RESET_B to the domain's reset would make it reset
+       to 0.
+     - minor
+     - Such a register takes two more inverters, on D and on Q.
+     - a fix's equivalence proof, which compares reset values
+   * - S6
+     - A used spare flop's RESET_B was to take the domain's synchronized
+       reset. On hclk the synchronizer's last stage is a scan flop whose Q
+       passes a scan-mode mux before any RESET_B, so a spare wired to it
+       would be cleared during shift.
+     - minor
+     - RESET_B takes the RESET_B net of the register whose leaf and chain
+       the spare joins.
+     - our scan shift through every chain, on the fixed netlist
+   * - S7
+     - Unused spares carry 13,986 stuck-at faults, 3.4% of the block's pin
+       faults, which no pattern can test.
+     - minor
+     - Pattern generation counts spare_g* as tied and unused (plan and
+       Integration notes, section Release 2.1).
+     - none, since the project makes no test patterns
+   * - S8
+     - spare_g103_inv1's Y pin lies under the met1 wires of four nets with
+       no room for a contact.
+     - minor
+     - A fix that takes it moves one of those nets first. The spare check
+       does not look for such pins (listed as open).
+     - none

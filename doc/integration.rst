@@ -370,6 +370,71 @@ What stays the same
 The grade's hand-off views are under build/grade90/views/, with the file
 names of release 1.1's (Hand-off views, section 90 MHz grade).
 
+Release 2.1, spare cells in the 90 MHz grade
+--------------------------------------------
+
+Release 2.1 is release 2.0 with 189 groups of spare cells in its free
+sites, level ``kayagum_sar_90_eco1``. Every cell of release 2.0 keeps its
+place, and the clock trees, the routing of every clock net, the abstract
+and the function are release 2.0's. A later logic fix can then be made in
+the metal and via layers alone. The plan (section Spare cells) derives the
+groups, and the Spare-cell groups document lists every group with its
+place and the instance names of its cells.
+
+What changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 2,268 spare cells in 189 groups, each a conb_1 tie cell, two inv_2, two
+  nand2_2, two nor2_2, a mux2_2, an a21oi_2, an xor2_1, a buf_4 and an
+  sdfrtp_1 scan flop. They take 19,628 um2, 2.82% of release 2.0's
+  standard-cell area, and the utilization of the L rises from 45.6% to
+  45.8% with taps. Every standard cell has a spare of each kind within
+  175 um.
+- Every spare input is tied by its group's tie cell, and no spare output
+  is connected. The spare flop is held in reset with its clock tied low,
+  so its Q is 0 from power-up and it is on no clock tree and no scan
+  chain. The spares draw 9.4 nW of leakage at tt by the Liberty tables,
+  and no switching power.
+- 378 tie nets are routed, and 20 signal nets of release 2.0 were routed
+  again around the spares' pins, each by a short jog. The SPEF, Liberty
+  and hold reports are therefore release 2.1's own. The timing figures
+  that moved are given in run record release-2.1, and none moved by more
+  than a few picoseconds.
+- Unused spares cannot be tested by scan patterns. Pattern generation
+  must count the cells named spare_g* as tied and unused, or their
+  13,986 stuck-at faults (3.4% of the block's) lower the coverage figure.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- The outline, pins, pin order, pin layers and supply rings. The
+  abstract has release 2.0's pins, layers and shapes, and ``make
+  signoff`` compares the two.
+- The function, clock rates, port budgets and scan protocol, which are
+  release 2.0's (section Release 2.0, the 90 MHz grade).
+- The clock latencies. Our clock-target script gives release 2.0's
+  latest sink (3.097 ns, ring_clk, shift, ss) and every mean within
+  2 ps, so the table in section Release 2.0 stands for release 2.1.
+- The scan chains and their chain list, and the hold buffers (1,599,
+  now 1.34% of the standard-cell area with the spares and 1.38% without).
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix takes the spares of the group nearest the logic that it changes,
+from the Spare-cell groups document. A spare is free while all of its
+inputs are on its own group's tie nets and its output drives nothing. The
+fix cuts the spare's inputs from the tie nets and connects them and its
+output in metal and vias, so the base layers stay release 2.1's. A spare
+flop takes the clock leaf of the gate whose enable the new register needs
+(an ungated leaf for free-running state), the RESET_B net of the register
+that it joins, and a place in that register's scan chain. The plan
+(section Spare cells) works two fixes through, a new ID value for the
+grade, which one group serves, and release 1.1's patch, of which only a
+third could be made in metal. The fix then goes through the project's
+ECO flow and its own sign-off configuration, with a frozen table that
+keeps the base layers.
+
 Hand-off views
 --------------
 

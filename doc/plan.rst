@@ -616,3 +616,316 @@ layout of release 2.0 the largest insertion delay is 3.097 ns
 (ring_clk, shift, ss), within our aim of 3.2 ns, ring_clk's skew at ss is
 0.268 ns and the ring_clk to hclk gap 0.043 ns (run records grade90-clock
 and release-2.0).
+
+Spare cells
+-----------
+
+Release 2.1 is release 2.0's routed layout of the 90 MHz grade with groups
+of spare cells in its fill sites, signed off as the level
+``kayagum_sar_90_eco1``. Every cell of release 2.0 keeps its place, and
+the clock trees, outline, pins and function stay. A later fix can then
+rewire spares in the metal and via layers alone.
+
+Each group has a tie cell, ten gates and a scan flop, named
+``spare_gNNN_<role>``. The tie cell drives the nets ``spare_gNNN_hi`` and
+``spare_gNNN_lo``, which hold every input of the group, and no spare
+output is connected. A group takes 103.85 um2, and the groups are spread
+so that every standard cell has a spare of each kind within 175 um
+(Manhattan, centre to centre).
+
+=====  ========  ==============  ==========
+Role   Cell      Inputs tied to  Area (um2)
+=====  ========  ==============  ==========
+tie    conb_1    (drives both)   3.75
+inv0   inv_2     LO              3.75
+inv1   inv_2     LO              3.75
+nand0  nand2_2   HI              6.26
+nand1  nand2_2   HI              6.26
+nor0   nor2_2    LO              6.26
+nor1   nor2_2    LO              6.26
+mux0   mux2_2    HI              11.26
+aoi0   a21oi_2   HI              8.76
+xor0   xor2_1    HI              8.76
+buf0   buf_4     LO              7.51
+flop0  sdfrtp_1  LO              31.28
+=====  ========  ==============  ==========
+
+Sizing from two fixes
+~~~~~~~~~~~~~~~~~~~~~
+
+Neither fix below is planned, but we worked both through the grade's final
+layout to size the groups. The smallest fix we expect is a new ID value
+for the 90 MHz grade, whose ID register reads 0x4B530001 as in release 1.1
+(Integration notes, section Release 2.0, the 90 MHz grade). We take
+0x4B530002, the next number, which clears bit 0 and sets bit 1. 0x4B530003
+would change bit 1 alone and save two cells, but both fit in one group.
+The read mux feeds the D pins of ``u_ahb_regs.read_data[i]``, which load
+only on a read, so each changed bit needs a gate at its D pin and a net
+that is true exactly when ``word_addr`` is 0 (no counter hits there). The
+grade's final netlist has that net. ``net38569`` (inv_6 ``rebuffer38569``)
+depends on ``ahb_haddr[11:2]`` alone and equals the decode on all 1,024
+values of those bits. Random simulation of the netlist (three seeds of
+4,096 patterns, 802 ID reads) shows the old D value 1 on bit 0 and 0 on
+bit 1 at every ID read (spares/id_decode.py).
+
+============  ===============  ========================  ==========
+D pin         Driven by        New D                     Spares
+============  ===============  ========================  ==========
+read_data[0]  o41a_1 _29498_   NOR(NOT old, decode)      inv0, nor0
+read_data[1]  a31oi_1 _29571_  NOT NOR(old, decode)      nor1, inv1
+============  ===============  ========================  ==========
+
+The xor0 and mux0 of a group could do the same, bit 0 as XOR(old, decode),
+because old is 1 on every ID read, and bit 1 as the MUX2 with A1 left on
+HI. Group spare_g022, 87 um from the AHB registers, serves the change. Its
+longest new wire runs 97 um from nor0 to read_data[0]/D, and the new wires
+add 432 um in all. Timed with sign-off's SPEF at ss and each new wire as
+0.153 fF/um (spares/id_trial.tcl), the worst path to read_data[0] (from
+ahb_haddr[4], hclk) drops from +1.606 to +0.939 ns and the one to
+read_data[1] from +1.748 to +1.057 ns. Hold on both pins improves, and the
+block's worst setup slack stays +0.443 ns.
+
+Release 1.1's patch is the only functional fix so far, and a large one.
+Its 167 copied cells of 35 functions and 13 new flops map onto the group's
+kinds as below (spares/eco1_spares.py). 80 cells are one spare each, and
+the other 87 take two to six, because an OR-AND gate must be built from
+NOR, INV and NAND.
+
+======  =============  =========  =============
+Kind    Spares needed  Per group  Groups' worth
+======  =============  =========  =============
+NAND2   105            2          52.5
+INV     103            2          51.5
+NOR2    91             2          45.5
+AOI21   23             1          23
+XOR2    15             1          15
+MUX2    2              1          2
+BUF     1              1          1
+Flop    13             1          13
+======  =============  =========  =============
+
+The same registers exist in the grade under the same names, so we put each
+needed spare at the registers that it feeds and matched spares to needs,
+shortest pairs first. 103 of the 353 spares (29%) are found within 175 um
+and 168 (48%) within 300 um, and the farthest is 869 um away.
+
+=============================  ======  =============  ========
+Part of the patch              Spares  Within 175 um  Farthest
+=============================  ======  =============  ========
+AHB slave and ahb_hreadyout    61      34             403 um
+Port-reset synchronizer flops  2       2              151 um
+ras_egress rewind and counts   290     67             869 um
+=============================  ======  =============  ========
+
+A fix of that size can therefore be done with spares only in part. One
+group lies within 175 um of the AHB registers' centre, while their part
+needs 24 NAND2. The ras_egress registers are spread over 1.2 mm of the
+band at y = 1,790 to 1,950 um, and their 290 spares (42 groups' worth of
+INV, with 10 of the 13 flops) would come from up to 0.9 mm away. Half of
+them lie beyond 363 um, and a spare at 300 um already costs a ring_clk
+path 0.74 ns on the median and up to 3.8 ns (section Distance), against
+ras_egress's worst slack of +1.777 ns. About a third of the patch could be
+done in metal, and the rest, mainly the rewind and keep logic of
+ras_egress, needs base layers, as release 1.1 did. One to three groups lie
+within 175 um of each part's centre, so the spares serve fixes of one to a
+few tens of cells, such as the ID change.
+
+The two fixes give the mix. NAND2, INV and NOR2 are used in about equal
+numbers and AOI21 and XOR2 at a quarter of that or less, so a group has two
+of each of the first three and one of the others. MUX2 and BUF were rare
+in the patch, but one of each stays, the MUX2 for a select by a decode and
+the buf_4 to drive a wire longer than the stated distance. One flop in
+eleven cells is more than the patch's one in 27, but a flop is the only
+way to add state in metal.
+
+Distance
+~~~~~~~~
+
+A fix that takes a spare at distance d adds up to 2d of wire to a path, d
+to the spare and d back, plus the spare's own delay. Fitted against the
+routed lengths of 32,582 nets of the grade's final layout, sign-off's SPEF
+at ss, extracted with the kit's max rules, gives met2 0.153 fF/um and 1.66
+ohm/um (spares/wire_rc.py). The flow's estimates read the same rules, not
+the technology LEF's 0.078 fF/um. At 175 um the wire resistance adds about
+10 ps, and the cost is mainly the 2 x 175 x 0.153 = 53 fF that the path's
+driver and the spare must charge. From the ss Liberty tables, a nand2_2 at
+175 um costs 0.443 ns behind a buf_4 and 0.899 ns behind a nand2_1
+(spares/wire_cost.py).
+
+The grade's worst setup slack at ss is +0.443 ns, on ring_clk. Of the
+9,538 ring_clk D pins that sign-off times, 55 have less than 1.0 ns and
+3,627 less than 3.5 ns. We put a spare nand2_2 in front of each of these
+3,627 D pins at distances of 0 to 300 um and timed the block with
+sign-off's SPEF at ss (spares/trial_spacing.tcl).
+
+========  ===========  ============  =========================
+Distance  Median cost  Largest cost  D pins with slack below 0
+========  ===========  ============  =========================
+0 um      0.131 ns     0.582 ns      0
+75 um     0.305 ns     1.543 ns      40
+150 um    0.425 ns     2.192 ns      67
+175 um    0.490 ns     2.518 ns      80
+200 um    0.548 ns     2.820 ns      96
+300 um    0.736 ns     3.764 ns      280 or more
+========  ===========  ============  =========================
+
+At 175 um, 9,458 of the 9,538 ring_clk D pins (99.2%) keep positive slack
+with a spare at the full distance. The 80 that do not are 62 in
+seg_writer, 11 in seg_queues, 3 in slot_classify, 2 in dest_counters, 1 in
+ras_writer and 1 in context, all with less than 2.3 ns today. A shorter
+distance saves few of them, 67 at 150 um for 30% more groups (section
+Area) and still 40 at 75 um, so a fix on those paths needs base layers or
+a repair of the path whatever the distance. hclk (+1.039 ns), port_clk
+(+3.17 ns) and rx_clk (+3.91 ns) have more slack than the median cost. We
+therefore state 175 um. A spare there costs 0.49 ns on the median, and
+behind a drive-4 cell, such as the group's buf_4, it costs 0.443 ns, just
+the worst slack.
+
+The figure holds for one NAND2 or INV. The slower spares cost more at the
+same distance. Driving 175 um of wire and a D pin (28.5 fF) from a 0.3 ns
+slew, the ss Liberty gives 0.345 ns for nand2_2, 0.568 ns for nor2_2,
+0.635 ns for a21oi_2, 0.794 ns for mux2_2 and 0.890 ns for xor2_1. Most
+fixes also chain two or more spares, as the ID change does (inv0 then
+nor0, 0.667 ns for 201 um of new wire). At 175 um an xor0, or a chain of
+two spares, costs 1.0 to 1.1 ns, as much as hclk's worst slack. A fix on
+a path with less slack than that takes a nearer group, or drives the long
+wire with the group's buf0, and its sign-off run decides. We did not time
+chains or the slower kinds over the whole block.
+
+Area
+~~~~
+
+The groups must stay between 1% and 3% of release 2.0's standard-cell area
+without taps, 695,996 um2, which allows at most 201 groups. Diamonds of
+radius 150 um cover the core less the macros with at least 108 groups, and
+the macros' halos, the L's edges and a group's own spread of up to 48 um
+need more.
+
+==================  ======  ==========  =====  =================
+Stated distance     Groups  Area (um2)  Share  Hold-buffer share
+==================  ======  ==========  =====  =================
+none (release 2.0)  0       0           0      1.38%
+175 um              189     19,628      2.82%  1.34%
+150 um              245     25,443      3.66%  1.33%
+==================  ======  ==========  =====  =================
+
+The 175 um layout has 185 groups from a cover of radius 150 um and 4 added
+where a cell was still farther than 175 um. The 150 um row comes from the
+same script with a cover of radius 135 um. The hold buffers (1,599 cells,
+9,623 um2) stay far under the 8% budget, and the spares add 0.26 points to
+the utilization of the L.
+
+Ties and states
+~~~~~~~~~~~~~~~
+
+The HI net reaches the NAND2, MUX2, AOI21 and XOR2 inputs and the LO net
+those of the INV, NOR2, buf_4 and flop. A tie net's farthest pin is 17 to
+19 um from the conb_1 on the median and 48 um at most
+(spares/tie_nets.py).
+
+=====  ====  =============  ======================  =================
+Net    Pins  Pin load (fF)  With wires to each pin  conb_1 limit (fF)
+=====  ====  =============  ======================  =================
+HI     12    47.0           104.9                   1,790
+LO     12    42.0           100.5                   1,921
+=====  ====  =============  ======================  =================
+
+conb_1 has no timing arcs, so capacitance is its only limit, and every tie
+net stays under 6% of it. The conb_1 pins declare no diffusion, so a tie
+net's metal counts against its gates alone. The antenna ratio is taken
+for each piece of metal that is joined to gates while the layer is made,
+so a met1 piece on a single flop input (0.144 um2 of gate) may be about
+82 um long at the kit's side-area ratio of 400. The routed tie nets have
+at most 58 um of met1, and the sign-off command's antenna check passes. A
+fix that cuts a tie net leaves pieces on fewer pins, so every fix runs the
+antenna check again.
+
+The flop's RESET_B is held low, so Q is 0 from the start and the
+four-state reset run sees no unknown. Its CLK is held low, so it is on no
+clock tree and release 2.0's latencies stand. The sign-off command takes
+the 189 spare flops, which no clock reaches, and the 1,890 spare gates,
+whose outputs are constant and unread, with no setting beyond the frozen
+table's exception for spare_g*. Our chain and scan-shift checks take the
+spare flops off the chains by name, and fail if a spare flop's clock or
+scan enable leaves its tie cell.
+
+A fix that uses a spare flop cuts its pins from the LO net. Its CLK goes
+to a leaf of the clock that the new register needs, which is not always
+the nearest register's leaf. Most registers sit behind a clock gate (65%
+of ring_clk's and 87% of hclk's), and the nearest hclk register to
+spare_g022_flop0 is read_data[12], whose leaf clocks only on an AHB read.
+A new register that loads under an enable takes a leaf of the gate with
+that enable, and a free-running one takes an ungated leaf of its domain
+(or the gated leaf, with mux0 feeding Q back to D when the enable is off).
+Chosen that way, the new clock wire is at most 163 um. The flop is spliced
+into that register's chain next to it (SCD from the predecessor's Q, Q to
+the successor's SCD, SCE on the neighbour's scan enable), as release 1.1
+did with its new flops. RESET_B takes the RESET_B net of the register
+whose leaf and chain it joins, never a synchronizer's stage output, which
+is a scan flop itself and would clear the spare during shift. A register
+without reset ties RESET_B to HI, and one that sets to 1 (sdfstp, 267 in
+the design) uses two more inverters, on D and on Q. Every register has a
+spare flop within 83 to 97 um on the median, depending on the domain, and
+165 um at most (spares/flop_clock.py). The clkinv_8 leaves on
+sign-off's worst ring_clk path drive about 25 fF. 165 um of wire and the
+pin add 27 fF, which makes such a leaf about 46 ps later at ss with a slew
+of 0.13 ns (15 to 41 ps at ff), so hold on that leaf's other registers,
+the skew and the ring_clk to hclk latency gap (0.25 ns on this layout by a
+reading without OCV, 0.3 ns allowed) must be checked after the fix with
+our clock-target script.
+
+Unused spares are on no chain and drive nothing, so scan patterns cannot
+test them. Their 13,986 stuck-at faults are 3.4% of the block's pin
+faults, so pattern generation must count spare_g* as tied and unused, or
+the coverage figure drops by that much against release 2.0. Used spares
+are tested once the patterns are generated again from the fixed netlist
+and chain list, and the bench and the proofs see a spare only once a fix
+puts it into the netlist. Their equivalence and gate-level runs must
+exercise a new flop in cycles where its clock gate is off.
+
+Places
+~~~~~~
+
+spares/place_spares.py places the groups on release 2.0's final DEF. Group
+centres are points of a 10 um grid outside the macros, their 10 um halos
+and the placement blockages. The script takes the centre whose diamond of
+radius 150 um holds most uncovered standard cells until every cell is
+covered, and then adds a group beside any cell still farther than 175 um
+from a spare of some kind. Each cell takes the free site run nearest its
+centre. Fill counts as free, and each site under a met1 signal wire counts
+as 5 um farther, so that few existing wires run over a spare. conb_1 keeps
+one free site on each side, as the flow's placement padding gives it. The
+62,229 taps stay, so every well keeps its tap within 14 um.
+
+======================================  =========================
+Result                                  Value
+======================================  =========================
+Cells of release 2.0 moved              0 of 120,214 (fill aside)
+Spare cells on sites under met1 wires   162 of 2,268
+Signal nets with met1 over a spare      94
+Existing nets routed again              20, a jog or jumper each
+Tie nets routed                         378
+Routed length                           4,015,983 to 4,031,154 um
+Farthest cell from a spare (flop0)      174.0 um
+======================================  =========================
+
+The figures come from the script's log, the layout's reports and
+spares/check_spares.py on the final DEF of ``make spare-layout``. The
+router moved 20 existing nets, 18 of them among the 94, each by a short
+met1 jog or, on net710, a met3 jumper of 20 um, and the level's sign-off
+times the layout from its own extraction. One spare output,
+spare_g103_inv1's Y pin, lies under the met1 wires of four nets with no
+room for a contact, so a fix that takes it must move one of them first.
+The spare check does not look for such pins.
+
+Group table
+~~~~~~~~~~~
+
+spares/spare_table.py writes the Spare-cell groups document from the final
+layout's DEF (``make spare-table``), with the DEF's SHA-256 in its header.
+It lists every group's centre, outline and cells in role order. The next
+metal-only fix takes its groups from this table, the nearest to the
+registers that it changes, as the ID change above took spare_g022. A spare
+is free while all its inputs are on its own group's tie nets and its
+output drives nothing, and the fix's run record names the spares that it
+takes.
