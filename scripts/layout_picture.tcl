@@ -25,6 +25,21 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
 
+# With LAYOUT_KEEP set, only the macros and the cells whose names match it
+# are drawn, without signal wires, to show where such cells lie
+if {[info exists ::env(LAYOUT_KEEP)]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(LAYOUT_KEEP) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # Standard cells are drawn only from about 1,400 pixels across this die
 set width 1400
 if {[info exists ::env(LAYOUT_WIDTH)]} {

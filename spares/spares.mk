@@ -137,13 +137,16 @@ spare-own-checks: spare-views
 spare-early: $(GRADE_SYNTH_NETLIST)
 	signoff run $(SPARE_CONFIG) --early $(GRADE_SYNTH_NETLIST) --out $(BUILD)/signoff-spares-early
 
-# Picture of the routed layout with its spares, and the smaller copy in
-# doc/images that the README shows (ImageMagick)
+# Pictures of the routed layout and of the spares' places alone, and the
+# smaller copies in doc/images that the README shows (ImageMagick)
 .PHONY: spare-layout-picture
 spare-layout-picture: $(SPARE_FLOW)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SPARE_FLOW)/final.def LAYOUT_PNG=$(SPARE_FLOW)/routed.png \
 	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(SPARE_FLOW)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SPARE_FLOW)/final.def LAYOUT_PNG=$(SPARE_FLOW)/spares.png LAYOUT_KEEP='spare_g*' \
+	  LAYOUT_WIDTH=2400 $(PICTURE_TOOL) scripts/layout_picture.tcl > $(SPARE_FLOW)/logs/picture_spares.log 2>&1
 	magick $(SPARE_FLOW)/routed.png -resize 800x -colors 128 doc/images/spares_routed.png
+	magick $(SPARE_FLOW)/spares.png -morphology Dilate Square:2 -resize 800x -colors 64 doc/images/spare_groups.png
 
 -include spares/checks.mk
 
