@@ -666,7 +666,7 @@ grade's final netlist has that net. ``net38569`` (inv_6 ``rebuffer38569``)
 depends on ``ahb_haddr[11:2]`` alone and equals the decode on all 1,024
 values of those bits. Random simulation of the netlist (three seeds of
 4,096 patterns, 802 ID reads) shows the old D value 1 on bit 0 and 0 on
-bit 1 at every ID read (spares/id_decode.py).
+bit 1 at every ID read (spares/plan/id_decode.py).
 
 ============  ===============  ========================  ==========
 D pin         Driven by        New D                     Spares
@@ -679,15 +679,15 @@ The xor0 and mux0 of a group could do the same, bit 0 as XOR(old, decode),
 because old is 1 on every ID read, and bit 1 as the MUX2 with A1 left on
 HI. Group spare_g022, 87 um from the AHB registers, serves the change. Its
 longest new wire runs 97 um from nor0 to read_data[0]/D, and the new wires
-add 432 um in all. Timed with sign-off's SPEF at ss and each new wire as
-0.153 fF/um (spares/id_trial.tcl), the worst path to read_data[0] (from
+add 432 um in all (spares/plan/id_fix.py). Timed with sign-off's SPEF at ss and each new wire as
+0.153 fF/um (spares/plan/id_trial.tcl), the worst path to read_data[0] (from
 ahb_haddr[4], hclk) drops from +1.606 to +0.939 ns and the one to
 read_data[1] from +1.748 to +1.057 ns. Hold on both pins improves, and the
 block's worst setup slack stays +0.443 ns.
 
 Release 1.1's patch is the only functional fix so far, and a large one.
 Its 167 copied cells of 35 functions and 13 new flops map onto the group's
-kinds as below (spares/eco1_spares.py). 80 cells are one spare each, and
+kinds as below (spares/plan/eco1_spares.py). 80 cells are one spare each, and
 the other 87 take two to six, because an OR-AND gate must be built from
 NOR, INV and NAND.
 
@@ -723,7 +723,7 @@ needs 24 NAND2. The ras_egress registers are spread over 1.2 mm of the
 band at y = 1,790 to 1,950 um, and their 290 spares (42 groups' worth of
 INV, with 10 of the 13 flops) would come from up to 0.9 mm away. Half of
 them lie beyond 363 um, and a spare at 300 um already costs a ring_clk
-path 0.74 ns on the median and up to 3.8 ns (section Distance), against
+path 0.73 ns on the median and up to 3.8 ns (section Distance), against
 ras_egress's worst slack of +1.777 ns. About a third of the patch could be
 done in metal, and the rest, mainly the rewind and keep logic of
 ras_egress, needs base layers, as release 1.1 did. One to three groups lie
@@ -745,36 +745,37 @@ A fix that takes a spare at distance d adds up to 2d of wire to a path, d
 to the spare and d back, plus the spare's own delay. Fitted against the
 routed lengths of 32,582 nets of the grade's final layout, sign-off's SPEF
 at ss, extracted with the kit's max rules, gives met2 0.153 fF/um and 1.66
-ohm/um (spares/wire_rc.py). The flow's estimates read the same rules, not
+ohm/um (spares/plan/wire_rc.py). The flow's estimates read the same rules, not
 the technology LEF's 0.078 fF/um. At 175 um the wire resistance adds about
 10 ps, and the cost is mainly the 2 x 175 x 0.153 = 53 fF that the path's
 driver and the spare must charge. From the ss Liberty tables, a nand2_2 at
 175 um costs 0.443 ns behind a buf_4 and 0.899 ns behind a nand2_1
-(spares/wire_cost.py).
+(spares/plan/wire_cost.py).
 
 The grade's worst setup slack at ss is +0.443 ns, on ring_clk. Of the
-9,538 ring_clk D pins that sign-off times, 55 have less than 1.0 ns and
-3,627 less than 3.5 ns. We put a spare nand2_2 in front of each of these
-3,627 D pins at distances of 0 to 300 um and timed the block with
-sign-off's SPEF at ss (spares/trial_spacing.tcl).
+8,928 ring_clk D pins that sign-off times, 55 have less than 1.0 ns and
+3,473 less than 3.5 ns (spares/plan/ring_endpoints.py). We put a spare
+nand2_2 in front of each of these 3,473 D pins at distances of 0 to
+300 um and timed the block with sign-off's SPEF at ss
+(spares/plan/trial_spacing.tcl).
 
 ========  ===========  ============  =========================
 Distance  Median cost  Largest cost  D pins with slack below 0
 ========  ===========  ============  =========================
 0 um      0.131 ns     0.582 ns      0
-75 um     0.305 ns     1.543 ns      40
-150 um    0.425 ns     2.192 ns      67
-175 um    0.490 ns     2.518 ns      80
-200 um    0.548 ns     2.820 ns      96
-300 um    0.736 ns     3.764 ns      280 or more
+75 um     0.305 ns     1.543 ns      23
+150 um    0.424 ns     2.192 ns      41
+175 um    0.490 ns     2.518 ns      53
+200 um    0.547 ns     2.820 ns      67
+300 um    0.734 ns     3.764 ns      243
 ========  ===========  ============  =========================
 
-At 175 um, 9,458 of the 9,538 ring_clk D pins (99.2%) keep positive slack
-with a spare at the full distance. The 80 that do not are 62 in
+At 175 um, 8,875 of the 8,928 ring_clk D pins (99.4%) keep positive slack
+with a spare at the full distance. The 53 that do not are 35 in
 seg_writer, 11 in seg_queues, 3 in slot_classify, 2 in dest_counters, 1 in
 ras_writer and 1 in context, all with less than 2.3 ns today. A shorter
-distance saves few of them, 67 at 150 um for 30% more groups (section
-Area) and still 40 at 75 um, so a fix on those paths needs base layers or
+distance saves few of them, 41 at 150 um for 30% more groups (section
+Area) and still 23 at 75 um, so a fix on those paths needs base layers or
 a repair of the path whatever the distance. hclk (+1.039 ns), port_clk
 (+3.17 ns) and rx_clk (+3.91 ns) have more slack than the median cost. We
 therefore state 175 um. A spare there costs 0.49 ns on the median, and
@@ -821,7 +822,7 @@ Ties and states
 The HI net reaches the NAND2, MUX2, AOI21 and XOR2 inputs and the LO net
 those of the INV, NOR2, buf_4 and flop. A tie net's farthest pin is 17 to
 19 um from the conb_1 on the median and 48 um at most
-(spares/tie_nets.py).
+(spares/plan/tie_nets.py).
 
 =====  ====  =============  ======================  =================
 Net    Pins  Pin load (fF)  With wires to each pin  conb_1 limit (fF)
@@ -866,9 +867,9 @@ is a scan flop itself and would clear the spare during shift. A register
 without reset ties RESET_B to HI, and one that sets to 1 (sdfstp, 267 in
 the design) uses two more inverters, on D and on Q. Every register has a
 spare flop within 83 to 97 um on the median, depending on the domain, and
-165 um at most (spares/flop_clock.py). The clkinv_8 leaves on
+165 um at most (spares/plan/flop_clock.py). The clkinv_8 leaves on
 sign-off's worst ring_clk path drive about 25 fF. 165 um of wire and the
-pin add 27 fF, which makes such a leaf about 46 ps later at ss with a slew
+pin add 27.5 fF, which makes such a leaf about 47 ps later at ss with a slew
 of 0.13 ns (15 to 41 ps at ff), so hold on that leaf's other registers,
 the skew and the ring_clk to hclk latency gap (0.25 ns on this layout by a
 reading without OCV, 0.3 ns allowed) must be checked after the fix with
@@ -929,3 +930,7 @@ registers that it changes, as the ID change above took spare_g022. A spare
 is free while all its inputs are on its own group's tie nets and its
 output drives nothing, and the fix's run record names the spares that it
 takes.
+The scripts in spares/plan/ make every figure of this section from the
+built layouts and sign-off reports of releases 1.1, 2.0 and 2.1, and
+``make spare-plan-figures`` reruns them in about five minutes into
+build/spares/plan/. It runs outside CI and ``make signoff``.

@@ -165,3 +165,4 @@ test-spare-check-floorplan: $(SPARE_FLOW)/eco.def
 	  || { echo "check_floorplan failed for another reason"; cat $(SPARE_FLOORPLAN_BAD).log; exit 1; }
 	@rm $(SPARE_FLOORPLAN_BAD)/eco.def
 	@echo "check_floorplan: the spare flop with an open clock pin failed as expected"
+-include spares/plan/plan.mk
