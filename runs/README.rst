@@ -56,6 +56,7 @@ grade90-clock (4)  sign-off, slack check only     +0.443    0.00      +0.125    
 grade90-candidate  three levels, all PASS         +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
 release-2.0 (1)    SIGNOFF PASS, three levels     +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
 release-2.0 (2)    SIGNOFF PASS, --release        +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
+spares-layout      sign-off FAIL, record only     +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
