@@ -773,7 +773,11 @@ Distance  Median cost  Largest cost  D pins with slack below 0
 At 175 um, 8,875 of the 8,928 ring_clk D pins (99.4%) keep positive slack
 with a spare at the full distance. The 53 that do not are 35 in
 seg_writer, 11 in seg_queues, 3 in slot_classify, 2 in dest_counters, 1 in
-ras_writer and 1 in context, all with less than 2.3 ns today. A shorter
+ras_writer and 1 in context, all with less than 2.3 ns today. The trial
+puts each spare in and takes it out again, and the netlist does not come
+back exactly, since a pin tried twice read up to 0.066 ns more slack the
+second time, so a pin tried after another pin of its net can read
+slightly off, and these counts are estimates. A shorter
 distance saves few of them, 41 at 150 um for 30% more groups (section
 Area) and still 23 at 75 um, so a fix on those paths needs base layers or
 a repair of the path whatever the distance. hclk (+1.039 ns), port_clk

@@ -1,4 +1,4 @@
-"""Components, nets and routed lengths per layer of a DEF, with a pickle cache."""
+"""Components, nets and routed lengths per layer of a DEF, with a pickle cache, and cell sizes from a LEF."""
 
 import os
 import pickle
@@ -73,3 +73,26 @@ def net_of(text):
             lengths[layer] += abs(x1 - x0) + abs(y1 - y0)
         vias += len(re.findall(r"\b\w+_PR\w*\b|\bVIA\w*\b", segment))
     return name, {"pins": pins, "lengths": lengths, "vias": vias}
+
+
+def read_lef(path):
+    sizes, gate_area = {}, {}
+    with open(path) as handle:
+        macro = pin = None
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] == ["ANTENNAGATEAREA"]:
+                gate_area[(macro, pin)] = float(words[1])
+    return sizes, gate_area
+
+
+def centre(design, sizes, name):
+    master, x, y, _ = design["components"][name]
+    width, height = sizes[master]
+    return x / design["units"] + width / 2, y / design["units"] + height / 2

@@ -142,26 +142,12 @@ print("groups' worth by kind:", {kind: round(kinds_needed[kind] / supply[kind], 
 # Places in the grade's layout
 design = defread.read(args.def_file, args.cache)
 units = design["units"]
-sizes = {}
+sizes, _ = defread.read_lef(os.path.join(KIT, "lef", "sky130_fd_sc_hd.lef"))
 place = {}
 by_base = {}
 for name, (master, x, y, orient) in design["components"].items():
     by_base[base(name)] = name
-with open(os.path.join(KIT, "lef", "sky130_fd_sc_hd.lef")) as handle:
-    macro = None
-    for line in handle:
-        words = line.split()
-        if words[:1] == ["MACRO"]:
-            macro = words[1]
-        elif words[:1] == ["SIZE"] and macro:
-            sizes[macro] = (float(words[1]), float(words[3]))
-
-
-def centre(name):
-    master, x, y, _ = design["components"][name]
-    width, height = sizes.get(master, (0.0, 0.0))
-    return x / units + width / 2, y / units + height / 2
-
+centre = lambda name: defread.centre(design, sizes, name)
 
 hreadyout = next(inst for inst, pin in design["nets"]["ahb_hreadyout"]["pins"] if inst != "PIN")
 missing = []

@@ -21,21 +21,8 @@ args = parser.parse_args()
 PREFIX = "sky130_fd_sc_hd__"
 design = defread.read(args.def_file, args.cache)
 units = design["units"]
-sizes = {}
-with open(os.path.join(KIT, "lef", "sky130_fd_sc_hd.lef")) as handle:
-    macro = None
-    for line in handle:
-        words = line.split()
-        if words[:1] == ["MACRO"]:
-            macro = words[1]
-        elif words[:1] == ["SIZE"] and macro:
-            sizes[macro] = (float(words[1]), float(words[3]))
-
-
-def centre(name):
-    master, x, y, _ = design["components"][name]
-    width, height = sizes[master]
-    return x / units + width / 2, y / units + height / 2
+sizes, _ = defread.read_lef(os.path.join(KIT, "lef", "sky130_fd_sc_hd.lef"))
+centre = lambda name: defread.centre(design, sizes, name)
 
 
 def distance(a, b):
@@ -87,28 +74,28 @@ r = args.res / 1000.0
 c = args.cap / 1000.0
 longest, total, group, wires = options[0]
 slew = 0.15
-inv_pin = cell("inv_2").capacitance("A")
-nor_pin = cell("nor2_2").capacitance("A")
+spare = {"inv": "inv_2", "nor": "nor2_2"}
 
 
 def elmore(length, load):
     return r * length * (c * length / 2 + load)
 
 
-# Bit 0: o41a_1 -> inv_2 -> nor2_2 (A) -> D
-d_pin0 = cell("sdfrtp_2").capacitance("D")
-old = cell("o41a_1").worst("A1", "X", slew, c * 4.2 + d_pin0)
-new = cell("o41a_1").worst("A1", "X", slew, c * wires["bit 0 driver to inv0"] + inv_pin)
-step1 = cell("inv_2").worst("A", "Y", new[1], c * wires["bit 0 inv0 to nor0"] + nor_pin)
-step2 = cell("nor2_2").worst("A", "Y", step1[1], c * wires["bit 0 nor0 to D"] + d_pin0)
-added0 = 1.05 * ((new[0] - old[0]) + step1[0] + step2[0] + elmore(wires["bit 0 driver to inv0"], inv_pin)
-                 + elmore(wires["bit 0 nor0 to D"], d_pin0))
-# Bit 1: a31oi_1 -> nor2_2 (A) -> inv_2 -> D
-d_pin1 = cell("sdfrtp_1").capacitance("D")
-old = cell("a31oi_1").worst("A1", "Y", slew, c * 2.5 + d_pin1)
-new = cell("a31oi_1").worst("A1", "Y", slew, c * wires["bit 1 driver to nor1"] + nor_pin)
-step1 = cell("nor2_2").worst("A", "Y", new[1], c * wires["bit 1 nor1 to inv1"] + inv_pin)
-step2 = cell("inv_2").worst("A", "Y", step1[1], c * wires["bit 1 inv1 to D"] + d_pin1)
-added1 = 1.05 * ((new[0] - old[0]) + step1[0] + step2[0] + elmore(wires["bit 1 driver to nor1"], nor_pin)
-                 + elmore(wires["bit 1 inv1 to D"], d_pin1))
+def added_delay(bit, driver, output, old_wire, first, second, flop_master):
+    to_first = wires[f"bit {bit} driver to {first}{bit}"]
+    between = wires[f"bit {bit} {first}{bit} to {second}{bit}"]
+    to_d = wires[f"bit {bit} {second}{bit} to D"]
+    first_pin = cell(spare[first]).capacitance("A")
+    second_pin = cell(spare[second]).capacitance("A")
+    d_pin = cell(flop_master).capacitance("D")
+    old = cell(driver).worst("A1", output, slew, c * old_wire + d_pin)
+    new = cell(driver).worst("A1", output, slew, c * to_first + first_pin)
+    step1 = cell(spare[first]).worst("A", "Y", new[1], c * between + second_pin)
+    step2 = cell(spare[second]).worst("A", "Y", step1[1], c * to_d + d_pin)
+    return 1.05 * ((new[0] - old[0]) + step1[0] + step2[0] + elmore(to_first, first_pin) + elmore(to_d, d_pin))
+
+
+# Bit 0: o41a_1 -> inv_2 -> nor2_2 (A) -> D, bit 1: a31oi_1 -> nor2_2 (A) -> inv_2 -> D
+added0 = added_delay(0, "o41a_1", "X", 4.2, "inv", "nor", "sdfrtp_2")
+added1 = added_delay(1, "a31oi_1", "Y", 2.5, "nor", "inv", "sdfrtp_1")
 print(f"\nadded delay at ss through {group}: bit 0 {added0:.3f} ns, bit 1 {added1:.3f} ns")

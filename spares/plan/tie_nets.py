@@ -6,6 +6,7 @@ import collections
 import os
 import statistics
 
+import defread
 import liberty
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd")
@@ -17,19 +18,7 @@ parser.add_argument("--lef", default="build/grade90/flow/lef/sky130_fd_sc_hd.lef
 parser.add_argument("--cap", type=float, default=0.1526, help="fF/um of wire")
 args = parser.parse_args()
 
-sizes, gate_area = {}, {}
-with open(args.lef) as handle:
-    macro = pin = None
-    for line in handle:
-        words = line.split()
-        if words[:1] == ["MACRO"]:
-            macro = words[1]
-        elif words[:1] == ["SIZE"] and macro:
-            sizes[macro] = (float(words[1]), float(words[3]))
-        elif words[:1] == ["PIN"]:
-            pin = words[1]
-        elif words[:1] == ["ANTENNAGATEAREA"]:
-            gate_area[(macro, pin)] = float(words[1])
+sizes, gate_area = defread.read_lef(args.lef)
 
 rows = []
 with open(args.groups) as handle:
