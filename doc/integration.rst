@@ -397,12 +397,37 @@ What changes from release 2.0
   and no switching power.
 - 378 tie nets are routed, and 20 signal nets of release 2.0 were routed
   again around the spares' pins, each by a short jog. The SPEF, Liberty
-  and hold reports are therefore release 2.1's own. The timing figures
-  that moved are given in run record release-2.1, and none moved by more
-  than a few picoseconds.
+  and hold reports are therefore release 2.1's own, and the timing
+  figures below moved by a few picoseconds.
 - Unused spares cannot be tested by scan patterns. Pattern generation
   must count the cells named spare_g* as tied and unused, or their
   13,986 stuck-at faults (3.4% of the block's) lower the coverage figure.
+
+The sign-off command's worst slack of each check that moved by 0.5 ps or
+more, in ns, on the layouts of the release run (run record release-2.1).
+Every other item of its timing report, hold included, is release 2.0's
+within 0.5 ps.
+
+============  =====  ======  ===========  ===========
+Check         Mode   Corner  Release 2.0  Release 2.1
+============  =====  ======  ===========  ===========
+recovery      func   ss      +2.581       +2.577
+setup         func   ss      +0.443       +0.442
+recovery      func   tt      +5.974       +5.973
+recovery      func   ff      +6.729       +6.728
+output setup  shift  ss      +7.288       +7.284
+recovery      shift  ss      +16.801      +16.797
+setup         shift  ss      +18.266      +18.265
+output setup  shift  tt      +9.402       +9.400
+recovery      shift  tt      +20.423      +20.421
+output setup  shift  ff      +10.248      +10.247
+recovery      shift  ff      +21.962      +21.961
+============  =====  ======  ===========  ===========
+
+Our hold report, from the flow's timer, moves the tx outputs' hold from
++0.213 to +0.165 ns at ff (section Hold timing, Release 2.1), because the
+ports are timed against the register nearest the mean latency, and
+another register became that reference.
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~

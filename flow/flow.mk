@@ -222,4 +222,9 @@ test-hold-buffers:
 	  echo "hold_buffers passed a bad netlist"; exit 1; fi
 	@grep -q "^FAIL hold buffers: 2 cells" $(FLOW_BUILD)/hold_buffers_bad.log \
 	  || { echo "hold_buffers failed for another reason"; cat $(FLOW_BUILD)/hold_buffers_bad.log; exit 1; }
+	@if python3 scripts/hold_buffers.py tests/cases/hold_buffers_bad.def $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	    --spares spare_g > $(FLOW_BUILD)/hold_buffers_no_spares.log 2>&1; then \
+	  echo "hold_buffers passed a layout without the spares that it was told of"; exit 1; fi
+	@grep -q "^FAIL hold buffers: no cells named spare_g\*" $(FLOW_BUILD)/hold_buffers_no_spares.log \
+	  || { echo "hold_buffers missed the absent spares"; cat $(FLOW_BUILD)/hold_buffers_no_spares.log; exit 1; }
 	@echo "hold_buffers: bad case failed as expected"

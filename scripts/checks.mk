@@ -69,7 +69,12 @@ test-scan-shift-bad: $(CHECK_FLOW_STAGE) $(CHECK_MODELS)
 	    || { echo "scan-shift did not single out chain $$chain ($$fault)"; cat $(SCAN_BAD)/$$fault.log; exit 1; }; \
 	  grep -E "^ +$$chain +[0-9]+ " $(SCAN_BAD)/$$fault.log; \
 	done
-	@echo "scan-shift: both bad netlists failed as expected"
+	@if $(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --out $(SCAN_BAD)/no_spares --spares spare_g \
+	    $(CHECK_MODELS) > $(SCAN_BAD)/no_spares.log 2>&1; then \
+	  echo "scan-shift passed a netlist without the spare flops that it was told of"; exit 1; fi
+	@grep -q "^scan-shift: no spare flops named spare_g\*" $(SCAN_BAD)/no_spares.log \
+	  || { echo "scan-shift missed the absent spare flops"; cat $(SCAN_BAD)/no_spares.log; exit 1; }
+	@echo "scan-shift: both bad netlists and the netlist without spares failed as expected"
 
 XCHECK_BAD := $(CHECKS_BUILD)/reset_xcheck_bad
 
