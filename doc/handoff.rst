@@ -130,3 +130,24 @@ are new, so the clock latencies, the Liberty models and the scan chain
 order differ from release 1.1's. The Integration notes give the grade's
 latencies, and the Hold timing document (section 90 MHz grade) its hold
 reports.
+
+Release 2.1, spare cells
+------------------------
+
+Release 2.1 is release 2.0's layout with 189 groups of spare cells
+(Integration notes, section Release 2.1). Its views are the same set
+under build/spares/views/, with the same file names, and one more,
+kayagum_sar_spare_cells.rpt, which gives the spares' area apart from the
+hold buffers and the rest of the standard cells. ``make spare-views``
+builds release 2.0's layout first if needed, then the spares' layout
+under build/spares/flow and the views, with the same view scripts and
+the grade's constraints. The hold-buffer report counts the hold buffers
+by class against the standard-cell area with the spares, and the spare
+report gives both shares, with and without them.
+
+The abstract is release 2.0's in every pin, layer and shape, and ``make
+signoff`` compares the two. The clock latencies are release 2.0's within
+2.2 ps at every sink (``make spare-compare-latencies``). The Liberty
+models, SPEF and hold reports are release 2.1's own, since the
+extraction sees the spares, their tie nets and the 20 nets that the
+router moved.

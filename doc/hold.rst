@@ -318,3 +318,21 @@ margin. The buffers report counts the buffers on paths with under 10% of
 the period as setup slack at ss, and at func ss that is 0 of the 1,599
 (0 in shift as well). The hold buffers sit on port, scan and short
 ring_clk paths, all with plenty of setup slack.
+
+Release 2.1
+-----------
+
+Release 2.1 adds spare cells to release 2.0's layout and no hold
+buffer, and its hold reports under build/spares/views/ come from the
+same script and classes. The figures here are from the reports that
+``make signoff`` wrote in the clean checkout of commit df76535 (layout of
+03:27 UTC, reported at 03:29 UTC on 2026-12-24, run record release-2.1). Every class keeps release 2.0's slack within
+2 ps at every corner and mode, with one exception. The tx outputs' hold
+moved from +0.213 to +0.165 ns at ff (from +1.698 to +1.601 ns at ss),
+because the constraints time the ports against the register nearest the
+mean latency, and the layout's few picoseconds of latency change made
+another register the reference. The scan-chain class has 373 endpoints
+under 0.1 ns at ff against 372. Sign-off reads hold as +0.467, +0.228
+and +0.125 ns at ss, tt and ff in func (run record release-2.1). The
+1,599 hold buffers are release 2.0's, and their share is 1.34% of the
+standard-cell area with the spares and 1.38% without.

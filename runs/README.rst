@@ -57,6 +57,8 @@ grade90-candidate  three levels, all PASS         +0.443    0.00      +0.125    
 release-2.0 (1)    SIGNOFF PASS, three levels     +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
 release-2.0 (2)    SIGNOFF PASS, --release        +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
 spares-layout      sign-off FAIL, record only     +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
+release-2.1 (1)    SIGNOFF PASS, four levels      +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
+release-2.1 (2)    SIGNOFF PASS, --release        +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -111,4 +113,7 @@ whose final layout is the same as that of signoff-freeze 2. The
 clock-structure rows were judged by sign-off's slack, electrical and
 clocks checks alone. release-1.0 (1) is ``make signoff`` from a clean
 checkout of 3ffcf56, whose chain list the scan-balance record reads, and
-release-1.0 (2) the release run of the sign-off command on its build.
+release-1.0 (2) the release run of the sign-off command on its build. spares-layout is the first
+sign-off of release 2.1's layout in the working build, and release-2.1
+(1) and (2) the four-level ``make signoff`` from a clean checkout of
+df76535 and the release run on its build.

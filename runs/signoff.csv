@@ -31,6 +31,22 @@ kayagum_sar_90,setup_slack_ns,0.442635
 kayagum_sar_90,synth_cells,32858
 kayagum_sar_90,timed_endpoints,61479
 kayagum_sar_90,wire_length_um,4.01598e+06
+kayagum_sar_90_eco1,bench_egress_bits_per_clock,64
+kayagum_sar_90_eco1,bench_ingress_bits_per_clock,64
+kayagum_sar_90_eco1,bench_transit_cycles,3
+kayagum_sar_90_eco1,cell_area_um2,715624
+kayagum_sar_90_eco1,core_area_um2,1.01691e+07
+kayagum_sar_90_eco1,die_area_um2,1.057e+07
+kayagum_sar_90_eco1,excepted_endpoints,13088
+kayagum_sar_90_eco1,exceptions,25
+kayagum_sar_90_eco1,hold_slack_ns,0.125474
+kayagum_sar_90_eco1,max_delays_ns,86.111
+kayagum_sar_90_eco1,period_ns,11.111
+kayagum_sar_90_eco1,power_mw,144.946
+kayagum_sar_90_eco1,setup_slack_ns,0.442025
+kayagum_sar_90_eco1,synth_cells,32858
+kayagum_sar_90_eco1,timed_endpoints,61479
+kayagum_sar_90_eco1,wire_length_um,4.03115e+06
 kayagum_sar_eco1,bench_egress_bits_per_clock,64
 kayagum_sar_eco1,bench_ingress_bits_per_clock,64
 kayagum_sar_eco1,bench_transit_cycles,3
