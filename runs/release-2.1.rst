@@ -232,4 +232,15 @@ spare pins without a free met1 landing. No test patterns were generated.
 CI
 --
 
-CI_LINES
+A fresh clone of e6e1f07, the commit with this record's first version,
+ran .ci/run alone on the machine. All 27 steps passed in 13 minutes 14
+seconds, under the 20-minute aim. The level's early check (``make
+spare-early``, the sign-off command's early run of the new configuration
+on the grade's synthesized netlist) took 40 s of it:
+
+::
+
+   ==== grade-early passed in 40 s
+   ==== spare-early passed in 40 s
+   ==== test-compare-abstracts passed in 1 s
+   27 passed, 0 failed
