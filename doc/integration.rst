@@ -269,8 +269,10 @@ Every node and every SerDes of a ring must run at the grade's rate, so
 the two grades never share a ring. A 90 MHz node fed by a 75 MHz
 neighbour gets 5 words for every 6 that it reads, so its elastic buffer
 runs dry and it slips continually. At 90 MHz each ring link carries 128 x
-90 MHz = 11.52 Gb/s. The ID register reads 0x4B530001 in both grades, so
-software cannot tell the grades apart from the block.
+90 MHz = 11.52 Gb/s. In releases 2.0 and 2.1 the ID register reads
+0x4B530001 in both grades, so software cannot tell the grades apart from
+the block. From release 2.2 on the 90 MHz grade reads 0x4B530002 (section
+Release 2.2, the ID value in metal).
 
 No duty-cycle tolerance is specified, and the constraints assume exactly
 50%. The SRAMs give read data after the falling edge of ring_clk, so the

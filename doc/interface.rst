@@ -422,7 +422,7 @@ have no effect.
 ==========  ===============  ====  ========  =================================================
 Address     Name             Type  Reset     Fields
 ==========  ===============  ====  ========  =================================================
-0x000       ID               RO    4B530001  fixed identifier
+0x000       ID               RO    see text  identifier of the grade and release
 0x004       CTRL             RW    0         bit 0 ENABLE, bit 1 MASTER
 0x008       NODE_ID          RW    0         bits 4:0
 0x00C       QUOTA            RW    4         bits 7:0, cells per token visit
@@ -446,6 +446,17 @@ Address     Name             Type  Reset     Fields
 0x400+4d    SENT[d]          RO    0         cells inserted for destination d (0 to 31)
 0x500+4d    RETURNED[d]      RO    0         returned cells of destination d
 ==========  ===============  ====  ========  =================================================
+
+ID is fixed by the grade and the release, so that software can tell the
+grades apart from release 2.2 on.
+
+=============  ======================  ==========
+Grade          Releases                ID
+=============  ======================  ==========
+75 MHz         1.0, 1.1                4B530001
+90 MHz         2.0, 2.1                4B530001
+90 MHz         2.2                     4B530002
+=============  ======================  ==========
 
 STATUS and the counters are ring_clk registers. The counters count
 events, wrap at 2^32 and clear on ring_rst_n only. CNT_OUT_DROP counts

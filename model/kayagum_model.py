@@ -28,9 +28,13 @@ FIELDS = {
     "crc": (71, 64),
 }
 
+# ID values: the 90 MHz grade reads its own from release 2.2 on
+ID_BASE = 0x4B530001
+ID_90MHZ = 0x4B530002
+
 # Register map: name -> (byte address, reset value)
 REGISTERS = {
-    "ID": (0x000, 0x4B530001),
+    "ID": (0x000, ID_BASE),
     "CTRL": (0x004, 0),
     "NODE_ID": (0x008, 0),
     "QUOTA": (0x00C, 4),
@@ -53,6 +57,22 @@ REGISTERS = {
 }
 SENT_BASE = 0x400
 RETURNED_BASE = 0x500
+
+def id_value(grade_mhz=75, release=(2, 2)):
+    """The ID register's value in a grade (75 or 90 MHz) and release (major, minor)."""
+    if grade_mhz not in (75, 90):
+        raise ValueError(f"no {grade_mhz} MHz grade")
+    if grade_mhz == 90 and tuple(release) >= (2, 2):
+        return ID_90MHZ
+    return ID_BASE
+
+
+def register_map(grade_mhz=75, release=(2, 2)):
+    """REGISTERS with the grade's ID value."""
+    registers = dict(REGISTERS)
+    registers["ID"] = (REGISTERS["ID"][0], id_value(grade_mhz, release))
+    return registers
+
 
 # Registers of the ring_clk domain, which answer ERROR during ring_rst_n
 RING_REGISTERS = {"STATUS"} | {name for name in REGISTERS if name.startswith("CNT_")}

@@ -505,10 +505,26 @@ def test_short_packets_exceed_slot_rate():
 
 def test_register_map():
     assert model.REGISTERS["ID"] == (0x000, 0x4B530001)
+    assert model.register_map(75, (2, 2))["ID"] == (0x000, 0x4B530001)
+    assert model.register_map(90, (2, 2))["ID"] == (0x000, 0x4B530002)
     assert model.register_is_ring(0x018) and model.register_is_ring(0x130)
     assert model.register_is_ring(0x400 + 4 * 31) and model.register_is_ring(0x500)
     assert not model.register_is_ring(0x004)
     assert not model.register_is_mapped(0x134) and not model.register_is_mapped(0x01C)
+
+
+@pytest.mark.parametrize("grade, release, value", [
+    (75, (1, 0), 0x4B530001), (75, (1, 1), 0x4B530001), (75, (2, 2), 0x4B530001),
+    (90, (2, 0), 0x4B530001), (90, (2, 1), 0x4B530001), (90, (2, 2), 0x4B530002),
+])
+def test_id_value_per_grade_and_release(grade, release, value):
+    assert model.id_value(grade, release) == value
+    assert model.register_map(grade, release)["ID"][1] == value
+
+
+def test_id_value_needs_a_grade():
+    with pytest.raises(ValueError):
+        model.id_value(100, (2, 2))
 
 
 # Committed vectors
