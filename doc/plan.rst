@@ -938,3 +938,154 @@ The scripts in spares/plan/ make every figure of this section from the
 built layouts and sign-off reports of releases 1.1, 2.0 and 2.1, and
 ``make spare-plan-figures`` reruns them in about five minutes into
 build/spares/plan/. It runs outside CI and ``make signoff``.
+
+Metal-only change, release 2.2
+------------------------------
+
+Release 2.2 is the first fix that uses the spares. From it on, the 90 MHz
+grade's ID register reads 0x4B530002, so that software can tell the two
+grades apart (Interface specification, section Registers). It is release
+2.1's routed layout with four spare gates of group spare_g022 rewired,
+signed off as the level ``kayagum_sar_90_eco2``. Every cell, the fill, the
+taps, the clock trees and the abstract stay as release 2.1 drew them. The
+75 MHz grade and the earlier releases keep 0x4B530001.
+
+The logic
+~~~~~~~~~
+
+The RTL change is one line of eco2/rtl.patch, the ID constant of the AHB
+slave, applied after the grade's patches. The read mux feeds the D pins of
+``u_ahb_regs.read_data``, whose clock gate opens only on a read, so a gate
+in front of a D pin changes what a read returns and nothing else. The new
+value clears bit 0 and sets bit 1. Release 2.1's netlist has the decode of
+``word_addr == 0`` on ``net38569`` (inv_6 ``rebuffer38569``), which depends
+on ``ahb_haddr[11:2]`` alone and is true on every ID read and on no other
+(section Sizing from two fixes). At an ID read the old D value is 1 on bit
+0 and 0 on bit 1, and elsewhere the decode is 0, so each bit takes one
+inverter and one NOR2 and passes the old value through unchanged on every
+other read.
+
+=================  =========================  ===============  ========================
+D pin              New D                      Spare (kind)     Inputs
+=================  =========================  ===============  ========================
+read_data[0]       NOR(NOT old, decode)       spare_g022_inv1  A from ``_08805_``
+                                              spare_g022_nor1  A from inv1, B from decode
+read_data[1]       NOT NOR(old, decode)       spare_g022_nor0  A from ``_08878_``, B from decode
+                                              spare_g022_inv0  A from nor0
+=================  =========================  ===============  ========================
+
+Each D pin is cut from its old net (``_08805_``, driven by o41a_1
+``_29498_``, and ``_08878_``, driven by a31oi_1 ``_29571_``), and each old
+net now ends on a spare input. Four nets are new (``eco2_id0_old_n``,
+``eco2_id0_d``, ``eco2_id1_d_n``, ``eco2_id1_d``), and the decode net gains
+two loads. The four spares leave the LO tie net of their group, which keeps
+its other six pins. eco2/id_change.tsv holds the change in spare kinds and
+eco2/choose_spares.py makes it concrete (section The choice of spares).
+
+The rules of section Spare cells hold as follows. Every input of a used
+spare is driven, since an inverter has one input and each NOR2 takes two
+signals, so no input is left on a tie net or floating. No flop is used, so
+no clock leaf, reset net or chain changes (review rows S1, S5 and S6), and
+the read_data registers keep their reset to 0 and their scan paths,
+because the change reaches D and never SCD or SCE. INV and NOR2 are the
+kinds whose cost section Distance gives. The slower kinds (XOR2, MUX2) could
+do bit 0 or bit 1 in one cell but are left for a path with more slack. The
+choice script tests every pin that the change connects for a free met1
+landing, so a pin with met1 over it, such as spare_g103_inv1's Y, is
+passed over (review row S8).
+
+The choice of spares
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-choose`` runs eco2/choose_spares.py on release 2.1's final DEF.
+For each cell of the change, in file order, it ranks the spares of that
+kind by distance from their centre to the flop that the cell feeds, and it
+takes the nearest one that is free and whose pins can be reached. A spare
+is free while its inputs are on its own tie net and its outputs drive
+nothing. A pin can be reached when a contact fits on its li1 shape with the
+met1 pad of the kit's L1M1_PR at met1 spacing from every other net's met1,
+the cells' met1 obstructions and the power rails. The script writes why it
+passes over each nearer spare. It wrote:
+
+.. code-block:: text
+
+   bit0_inv: spare_g022_inv1, 73.4 um from u_ahb_regs.read_data[0]$_DFF_PP0_
+   bit0_nor: spare_g022_nor1, 80.8 um from u_ahb_regs.read_data[0]$_DFF_PP0_
+   bit1_nor: spare_g022_nor0, 91.5 um from u_ahb_regs.read_data[1]$_DFF_PP0_
+     passed over spare_g022_nor1 at 75.7 um: taken by bit0_nor
+   bit1_inv: spare_g022_inv0, 69.7 um from u_ahb_regs.read_data[1]$_DFF_PP0_
+     passed over spare_g022_inv1 at 68.4 um: taken by bit0_inv
+
+``make test-eco2-choose`` asks for an inverter at spare_g103_inv1 and
+passes only when the script passes over it because its Y pin has no free
+met1 landing. The landing test is a geometric estimate, and the router's
+own access is what counts. The script also writes the used spares' pins
+and nets, which the spare-cell check reads.
+
+The masks
+~~~~~~~~~
+
+The lowest layer that the change needs is mcon, the contact from li1 to
+met1. The spare outputs have never been connected, so they have no contact,
+and a new contact is the only way onto a cell pin, which is drawn in li1.
+Contacts on the cut tie inputs are removed or moved as well. li1 and every
+layer below it stay exactly as release 2.1 drew them, and the cells' li1
+pads of the new contacts lie inside the pins' li1 shapes.
+
+The router routes the eight changed nets. A net that lost a pin is routed
+anew, and the decode net, which only gains two loads, keeps its wires and
+gets branches. The global route of the change stays on met1 to met3, but
+the detailed router takes a met4 jog where met2 is full. A trial route with
+met3 as the router's top layer moved every net that has met4 wire (6,026
+nets), so the change's detailed route keeps the grade's met1 to met4. The
+change therefore uses mcon, met1, via, met2, via2, met3, via3 and met4. Only
+via4 and met5, which carry the power grid alone, stay as drawn, and the
+sign-off configuration holds them with the frozen table's ``layers`` key.
+The mask list, a view of the level, compares the two GDS files layer by
+layer (run record release-2.2).
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+The new paths were timed with the flow's timer on the trial layout's own
+extraction, one corner a session (eco2/paths.tcl). The setup slack of the
+two D pins drops by about 0.7 ns at ss, because each bit adds a spare pair
+and about 80 um of wire each way. Hold improves on both pins at every
+corner, since the new gates only add delay.
+
+=====  ======  ===========  ================  ================  ================  ================
+Mode   Corner  Check        read_data[0] 2.1  read_data[0] 2.2  read_data[1] 2.1  read_data[1] 2.2
+=====  ======  ===========  ================  ================  ================  ================
+func   ss      setup (ns)   +1.385            +0.680            +1.519            +0.663
+func   tt      setup (ns)   +4.599            +4.212            +4.682            +4.278
+func   ff      setup (ns)   +5.889            +5.620            +5.925            +5.657
+func   ss      hold (ns)    +1.632            +2.186            +1.461            +2.125
+func   tt      hold (ns)    +0.766            +1.123            +0.769            +1.119
+func   ff      hold (ns)    +0.432            +0.654            +0.432            +0.604
+shift  ss      setup (ns)   +45.250           +44.749           +45.160           +44.479
+shift  ff      hold (ns)    +0.582            +0.739            +0.597            +0.734
+=====  ======  ===========  ================  ================  ================  ================
+
+The worst hclk path of the block is now read_data[1] at +0.663 ns in this
+timer, where it was read_data[16] at +0.82 ns, and ring_clk's +0.247 ns
+stays the block's worst. Through the decode net's other loads, paths to
+other endpoints move by 0.07 ns at most. The level's sign-off run gives the
+figures that count, with its own extraction (run record release-2.2).
+
+A metal-only change cannot add a hold buffer. If hold at ff had failed on
+one of the D pins, the free spare_g022_buf0 (buf_4, 90.9 um from
+read_data[0]) would be put into the path, or an inverter pair, which the
+choice script finds in spare_g010 (187.4 and 194.8 um away) once spare_g022's
+two are used. The script takes them like any other spare.
+
+Equivalence
+~~~~~~~~~~~
+
+The patched copy in build/eco2 is synthesized with the frozen script, and
+the equivalence checker proves that synthesis equal to the patched RTL
+(``make eco2-equiv``). ``make eco2-prove`` proves the change's final netlist
+equal to the same RTL, with the patched synthesis as the reference, and
+``make test-eco2-prove`` runs it on a copy whose bit 0 NOR takes its B
+input from the tie net, which must fail. The sign-off command's equiv item
+compares the final netlist with the patched synthesis, and its rtl item
+with the patched RTL, register by register.
