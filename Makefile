@@ -63,6 +63,7 @@ include formal/formal.mk
 include eco/eco.mk
 include grade90/grade90.mk
 include spares/spares.mk
+include eco2/eco2.mk
 
 # Sign-off command runs, each in its own folder
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -84,8 +85,9 @@ early: $(BUILD)/flow/placed.def
 # runs one level alone. Release 1.1's ECO (eco/eco.mk) starts from release
 # 1.0's layout, the 90 MHz grade (grade90/grade90.mk) compares its abstract
 # with release 1.1's, and release 2.1's spares (spares/spares.mk) start from
-# release 2.0's layout, so a level builds the layouts that it needs.
-SIGNOFF_LEVELS := $(DESIGN) kayagum_sar_eco1 kayagum_sar_90 kayagum_sar_90_eco1
+# release 2.0's layout, and release 2.2's change (eco2/eco2.mk) starts from
+# release 2.1's, so a level builds the layouts that it needs.
+SIGNOFF_LEVELS := $(DESIGN) kayagum_sar_eco1 kayagum_sar_90 kayagum_sar_90_eco1 kayagum_sar_90_eco2
 LEVEL ?= $(SIGNOFF_LEVELS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
@@ -97,6 +99,7 @@ LEVEL_BUILDS_$(DESIGN) := gds $(VIEW_FILES)
 LEVEL_BUILDS_kayagum_sar_eco1 := eco-gds eco-views
 LEVEL_BUILDS_kayagum_sar_90 := grade-gds grade-views eco-views
 LEVEL_BUILDS_kayagum_sar_90_eco1 := spare-gds spare-views grade-views
+LEVEL_BUILDS_kayagum_sar_90_eco2 := eco2-gds eco2-views spare-gds spare-views
 
 # The sign-off command on one level, with its log, as a recipe line:
 # $(call signoff_level,CONFIG,OUT,LOG); it leaves status=1 unless the
@@ -140,8 +143,15 @@ signoff-kayagum_sar_90_eco1:
 	$(MAKE) --no-print-directory spare-own-checks || status=1; \
 	exit $$status
 
+signoff-kayagum_sar_90_eco2:
+	@status=0; \
+	$(call signoff_level,$(ECO2_CONFIG),$(ECO2_SIGNOFF_OUT),$(BUILD)/signoff-eco2.log); \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	exit $$status
+
 # What CI runs, step by step (.ci/run calls each prerequisite in turn)
 .PHONY: ci
 ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad \
   test-clock-targets test-hold-buffers test-hold-report eco-bench eco-synth eco-equiv eco-early \
-  grade-bench ahb-pipeline test-ahb-pipeline-bad grade-synth grade-equiv grade-early spare-early test-compare-abstracts
+  grade-bench ahb-pipeline test-ahb-pipeline-bad grade-synth grade-equiv grade-early spare-early test-compare-abstracts \
+  eco2-synth eco2-equiv eco2-early

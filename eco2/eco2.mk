@@ -1,0 +1,221 @@
+# Release 2.2, level kayagum_sar_90_eco2: the 90 MHz grade's own ID value,
+# made in metal with release 2.1's spare cells. The frozen sources are
+# copied to build/eco2/ with the grade's patches and this folder's, then
+# simulated, synthesized and proved. Needs the grade's and the spares'
+# variables (grade90/grade90.mk, spares/spares.mk).
+
+ECO2_BUILD := $(BUILD)/eco2
+ECO2_PATCHES := $(GRADE_PATCHES) eco2/rtl.patch eco2/bench.patch
+ECO2_CONFIG := signoff/kayagum_sar_90_eco2.toml
+ECO2_DESIGN := $(ECO2_BUILD)/design.json
+ECO2_FLOW := $(ECO2_BUILD)/flow
+ECO2_WORK := $(ECO2_BUILD)/work
+ECO2_ID_VALUE := 4B530002
+
+ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))' 2>/dev/null)
+
+.PHONY: eco2-copy eco2-synth eco2-equiv eco2-bench eco2-early
+
+eco2-copy: $(ECO2_DESIGN)
+
+$(eval $(call signature_of,eco2_copy,$(ECO_SOURCES) $(ECO2_PATCHES)))
+$(ECO2_DESIGN): $(call signature,eco2_copy)
+	$(call copy_patched,$(ECO2_BUILD),$(ECO2_PATCHES))
+
+# Synthesis of the patched RTL with the frozen script, and its proof
+ECO2_SYNTH_DIR := $(ECO2_BUILD)/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/kayagum_sar.v
+ECO2_FUNC_SDC := $(ECO2_BUILD)/constraints/func.sdc
+ECO2_SHIFT_SDC := $(ECO2_BUILD)/constraints/shift.sdc
+ECO2_SDC_FILES := $(ECO2_FUNC_SDC) $(addprefix $(ECO2_BUILD)/,$(wildcard constraints/environment.sdc constraints/*.tcl))
+
+eco2-synth: $(ECO2_SYNTH_NETLIST)
+
+$(eval $(call signature_of,eco2_synth,$(ECO2_DESIGN) $(call signature,eco2_copy) tools/synth.tcl))
+$(ECO2_SYNTH_NETLIST): $(call signature,eco2_synth)
+	$(call synthesize,$(ECO2_SYNTH_DIR),$(ECO2_RTL_FILES),$(ECO2_FUNC_SDC))
+
+eco2-equiv: $(ECO2_SYNTH_NETLIST)
+	$(call prove_equal,$(ECO2_SYNTH_NETLIST),$(ECO2_SYNTH_DIR)/stages,$(ECO2_RTL_FILES),$(ECO2_BUILD)/eq)
+
+# The sign-off command's bench on the patched copy, and its early check
+# on the patched synthesis
+eco2-bench: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco2-bench
+
+eco2-early: $(ECO2_SYNTH_NETLIST)
+	signoff run $(ECO2_CONFIG) --early $(ECO2_SYNTH_NETLIST) --out $(BUILD)/signoff-eco2-early
+
+# Spares for the change, chosen on release 2.1's final layout
+ECO2_CHANGE := $(ECO2_WORK)/change.tsv
+ECO2_USED := $(ECO2_WORK)/used.tsv
+ECO2_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+ECO2_CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CHOOSE_SPARES = python3 eco2/choose_spares.py --def $(SPARE_FLOW)/final.def --lef $(ECO2_TECH_LEF) --lef $(ECO2_CELL_LEF)
+
+.PHONY: eco2-choose eco2-layout eco2-gds eco2-views test-eco2-choose
+
+eco2-choose: $(ECO2_CHANGE)
+
+$(eval $(call signature_of,eco2_choose,$(SPARE_FLOW)/final.def eco2/id_change.tsv eco2/choose_spares.py))
+$(ECO2_CHANGE): $(call signature,eco2_choose)
+	@mkdir -p $(@D)
+	@set -o pipefail; $(CHOOSE_SPARES) --change eco2/id_change.tsv --out $@ --used $(ECO2_USED) \
+	  | tee $(ECO2_WORK)/choose.log || { rm -f $@; exit 1; }
+
+# The choice must pass over a spare whose output has no room for a
+# contact: spare_g103_inv1's Y lies under the met1 of four nets
+ECO2_CHOOSE_BAD := $(ECO2_WORK)/choose_bad
+test-eco2-choose: $(SPARE_FLOW)/final.def
+	@mkdir -p $(ECO2_CHOOSE_BAD)
+	@printf 'cell\tkind\tnear\tpin\tnet\nprobe\tinv\tspare_g103_inv1\tA\tnet:net38569\nprobe\tinv\tspare_g103_inv1\tY\tnew:probe_out\n' \
+	  > $(ECO2_CHOOSE_BAD)/change.tsv
+	@$(CHOOSE_SPARES) --change $(ECO2_CHOOSE_BAD)/change.tsv --out $(ECO2_CHOOSE_BAD)/out.tsv \
+	  --used $(ECO2_CHOOSE_BAD)/used.tsv > $(ECO2_CHOOSE_BAD).log 2>&1 \
+	  || { cat $(ECO2_CHOOSE_BAD).log; echo "test-eco2-choose: the probe found no spare"; exit 1; }
+	@grep -q '^  passed over spare_g103_inv1 at 0.0 um: no free met1 landing on Y$$' $(ECO2_CHOOSE_BAD).log \
+	  || { cat $(ECO2_CHOOSE_BAD).log; echo "test-eco2-choose: spare_g103_inv1 was not passed over for its Y pin"; exit 1; }
+	@! grep -q '^probe: spare_g103_inv1,' $(ECO2_CHOOSE_BAD).log
+	@echo "choose-spares: spare_g103_inv1 passed over as expected"
+
+# The change on release 2.1's final database, then the grade's final stage
+ECO2_SCRIPTS := eco2/eco2.tcl eco/eco_lib.tcl \
+  $(GRADE_FLOW_DIR)/setup.tcl $(GRADE_FLOW_DIR)/settings.tcl $(wildcard flow/lib/*.tcl) \
+  $(wildcard $(BASE_FLOW_DIR)/*.tcl) $(wildcard tools/hooks/*.tcl)
+ECO2_COPIES := $(patsubst $(SPARE_FLOW)/%,$(ECO2_FLOW)/%,$(SPARE_COPIES))
+
+$(ECO2_COPIES): $(ECO2_FLOW)/%: $(SPARE_FLOW)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+define run_eco2_stage
+	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports
+	@echo "eco2: $(1)"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(abspath $(GRADE_FLOW_DIR)) FLOW_BUILD=$(abspath $(ECO2_FLOW)) \
+	FUNC_SDC=$(abspath $(ECO2_FUNC_SDC)) SHIFT_SDC=$(abspath $(ECO2_SHIFT_SDC)) \
+	PDK_ROOT=$(PDK_ROOT) FLOW_HOOKS=$(if $(FLOW_HOOKS),$(abspath $(FLOW_HOOKS))) \
+	ECO2_START_DB=$(abspath $(SPARE_FLOW)/final.odb) ECO2_CHANGE=$(abspath $(ECO2_CHANGE)) \
+	  $(PNR) $(2) > $(ECO2_FLOW)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(ECO2_FLOW)/logs/$(1).log; echo "eco2: $(1) failed, log in $(ECO2_FLOW)/logs/$(1).log"; exit 1; }; \
+	if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(ECO2_FLOW)/logs/$(1).log; then \
+	  echo "eco2: $(1) read a constraint that matches nothing"; rm -f $@; exit 1; fi; \
+	echo $$(( $$(date +%s) - start )) > $(ECO2_FLOW)/logs/$(1).seconds
+endef
+
+eco2-layout: $(ECO2_FLOW)/final.def
+eco2-gds: $(ECO2_FLOW)/final.gds
+
+$(eval $(call signature_of,eco2_route,$(ECO2_CHANGE) $(SPARE_FLOW)/final.odb $(ECO2_SCRIPTS) $(ECO2_SDC_FILES) $(ECO2_COPIES)))
+$(ECO2_FLOW)/eco.odb: $(call signature,eco2_route)
+	$(call run_eco2_stage,eco2,eco2/eco2.tcl)
+
+$(eval $(call signature_of,eco2_final,$(ECO2_FLOW)/eco.odb $(GRADE_FLOW_DIR)/final.tcl $(ECO2_SCRIPTS) $(ECO2_SDC_FILES)))
+$(ECO2_FLOW)/final.def: $(call signature,eco2_final)
+	$(call run_eco2_stage,final,$(GRADE_FLOW_DIR)/final.tcl)
+	@for stage in eco2 final; do printf "%-6s %5s s\n" $$stage $$(cat $(ECO2_FLOW)/logs/$$stage.seconds); done
+
+$(eval $(call signature_of,eco2_gds,$(ECO2_FLOW)/final.def flow/lib/merge_gds.py))
+$(ECO2_FLOW)/final.gds: $(call signature,eco2_gds)
+	@echo "eco2: gds"
+	@$(GDS_TOOL) -zz -r flow/lib/merge_gds.py -rd design=$(abspath $(ECO2_FLOW)/final.def) -rd out=$(abspath $@) \
+	  -rd lefs="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(foreach macro,$(SRAM_MACROS),$(abspath $(ECO2_FLOW)/lef/$(macro).lef))" \
+	  -rd layouts="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)" \
+	  -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	  > $(ECO2_FLOW)/logs/gds.log 2>&1 || { tail -20 $(ECO2_FLOW)/logs/gds.log; exit 1; }
+	@tail -3 $(ECO2_FLOW)/logs/gds.log
+
+# The change's final netlist against the patched RTL, with the patched
+# synthesis as the reference, and its bad case: bit 0's NOR takes its B
+# input from the group's LO tie net, so ID bit 0 stays 1
+eco2-prove: $(ECO2_FLOW)/final.def $(ECO2_SYNTH_NETLIST)
+	$(call prove_equal,$(ECO2_FLOW)/final.v,$(ECO2_SYNTH_DIR)/stages,$(ECO2_RTL_FILES),$(ECO2_BUILD)/eq-final)
+
+ECO2_PROVE_BAD := $(ECO2_BUILD)/prove-bad
+.PHONY: eco2-prove test-eco2-prove
+test-eco2-prove: $(ECO2_FLOW)/final.def $(ECO2_SYNTH_NETLIST)
+	@mkdir -p $(ECO2_PROVE_BAD)
+	@awk '/ spare_g022_nor1 \(/ { inside = 1 } inside && /\.B\(net38569\)/ { sub(/net38569/, "spare_g022_lo"); done = 1 } \
+	  /;$$/ { inside = 0 } { print } END { exit !done }' $(ECO2_FLOW)/final.v > $(ECO2_PROVE_BAD)/final.v \
+	  || { echo "test-eco2-prove: no B pin of spare_g022_nor1 on net38569"; exit 1; }
+	@if $(MAKE) --no-print-directory eco2-prove ECO2_FLOW=$(ECO2_PROVE_BAD) -o $(ECO2_PROVE_BAD)/final.def \
+	    > $(ECO2_PROVE_BAD).log 2>&1; then \
+	  echo "eco2-prove passed a netlist whose bit 0 NOR is tied"; exit 1; fi
+	@grep -q "^equiv: FAIL, not equivalent" $(ECO2_PROVE_BAD).log \
+	  || { echo "eco2-prove failed for another reason"; tail -5 $(ECO2_PROVE_BAD).log; exit 1; }
+	@echo "eco2-prove: the netlist with a tied NOR input failed as expected"
+
+# Timing of the changed paths against release 2.1's, one timer session
+# for each layout, mode and corner
+ECO2_PATHS := $(ECO2_BUILD)/paths
+ECO2_PATH_SESSIONS := $(foreach level,spares eco2,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(level)_$(mode)_$(corner))))
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_FLOW)/final.def $(SPARE_FLOW)/final.def
+	@mkdir -p $(ECO2_PATHS)
+	@status=0; for session in $(ECO2_PATH_SESSIONS); do \
+	  set -- $$(echo $$session | tr _ ' '); \
+	  FLOW_BUILD=$(abspath $(BUILD))/$$1/flow PDK_ROOT=$(PDK_ROOT) PATHS_CORNER=$$3 \
+	  PATHS_SDC=$(abspath $(ECO2_BUILD))/constraints/$$2.sdc PATHS_OUT=$(abspath $(ECO2_PATHS))/$$session.tsv \
+	    $(PNR) eco2/paths.tcl > $(ECO2_PATHS)/$$session.log 2>&1 || { status=1; echo "eco2-paths: $$session failed"; }; \
+	done; exit $$status
+	@python3 eco2/path_table.py $(ECO2_PATHS) | tee $(ECO2_PATHS)/table.txt
+
+# The flow's rules on the change's build, with the grade's block folder and
+# the patched copy's constraints and RTL. The inner make takes the layout
+# and GDS as made.
+ECO2_LEVEL = BUILD=$(ECO2_BUILD) FLOW_DIR=$(GRADE_FLOW_DIR) \
+  SYNTH_DIR=$(ECO2_SYNTH_DIR) SYNTH_NETLIST=$(ECO2_SYNTH_NETLIST) SYNTH_SDC=$(ECO2_FUNC_SDC) \
+  FUNC_SDC=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) FUNC_SDC_FILES="$(ECO2_SDC_FILES)" \
+  RTL_FILES="$(ECO2_RTL_FILES)" CHECK_ID_VALUE=$(ECO2_ID_VALUE) \
+  HOLD_BUFFER_ARGS="--spares spare_g" SCAN_SHIFT_ARGS="--spares spare_g" \
+  CHECK_NETLIST=$(ECO2_FLOW)/final.v CHECK_FLOW_STAGE=$(ECO2_FLOW)/final.def \
+  -o $(ECO2_SYNTH_NETLIST) -o $(ECO2_FLOW)/final.def -o $(ECO2_FLOW)/final.gds
+
+ECO2_VIEWS := $(ECO2_BUILD)/views
+.PHONY: eco2-views
+eco2-views: $(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.gds
+	$(MAKE) --no-print-directory views $(ECO2_LEVEL)
+	@$(MAKE) --no-print-directory $(ECO2_VIEWS)/$(DESIGN)_spare_cells.rpt $(ECO2_VIEWS)/$(DESIGN)_change.rpt \
+	  $(ECO2_VIEWS)/$(DESIGN)_masks.rpt
+
+# The used spares and the changed nets, from the change list and the
+# router's log
+$(eval $(call signature_of,eco2_change_view,$(ECO2_CHANGE) $(ECO2_FLOW)/final.def eco2/change_view.py))
+$(ECO2_VIEWS)/$(DESIGN)_change.rpt: $(call signature,eco2_change_view)
+	@mkdir -p $(@D)
+	python3 eco2/change_view.py --change $(ECO2_CHANGE) --before $(SPARE_FLOW)/final.def --after $(ECO2_FLOW)/final.def --out $@
+
+# Sign-off of the level and the project's own checks
+ECO2_SIGNOFF_OUT := $(BUILD)/signoff/kayagum_sar_90_eco2
+ECO2_OWN_CHECKS := clock-targets hold-buffers scan-shift reset-xcheck ahb-pipeline-netlist hold-report lef-readback
+
+.PHONY: eco2-check-floorplan eco2-own-checks eco2-compare-abstract eco2-compare-latencies
+
+$(eval $(call signature_of,eco2_def,$(ECO2_FLOW)/eco.odb eco/write_def.tcl))
+$(ECO2_FLOW)/eco.def: $(call signature,eco2_def)
+	@ECO_DB=$(ECO2_FLOW)/eco.odb ECO_DEF=$@ $(PNR) eco/write_def.tcl > $(ECO2_FLOW)/logs/eco_def.log 2>&1 \
+	  || { tail -20 $(ECO2_FLOW)/logs/eco_def.log; rm -f $@; exit 1; }
+
+# The floorplan check counts every cell, so it reads the layout before the
+# final stage, whose fill adds nothing here
+eco2-check-floorplan: $(ECO2_FLOW)/eco.def
+	python3 scripts/check_floorplan.py --settings $(BASE_FLOW_DIR)/settings.tcl --settings $(GRADE_FLOW_DIR)/settings.tcl \
+	  --spares 'spare_g*_flop*' $<
+
+eco2-compare-latencies:
+	python3 spares/compare_latencies.py $(SPARE_FLOW)/clock_targets $(ECO2_FLOW)/clock_targets
+
+eco2-compare-abstract:
+	python3 scripts/compare_abstracts.py $(SPARE_BUILD)/views/$(DESIGN).lef $(ECO2_VIEWS)/$(DESIGN).lef
+
+# Every check runs, and the target fails at the end if one of them failed
+eco2-own-checks: eco2-views
+	@status=0; \
+	for check in eco2-check-floorplan $(ECO2_OWN_CHECKS) eco2-compare-latencies eco2-compare-abstract \
+	    eco2-spare-check test-eco2-spare-check eco2-mask-check test-eco2-mask-check \
+	    eco2-prove test-eco2-prove test-eco2-choose; do \
+	  echo "==== $$check on release 2.2"; \
+	  case $$check in eco2-*|test-eco2-*) level=;; *) level='$(ECO2_LEVEL)';; esac; \
+	  eval $(MAKE) --no-print-directory $$check $$level || { status=1; echo "==== $$check on release 2.2 FAILED"; }; \
+	done; \
+	exit $$status
