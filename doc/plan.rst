@@ -960,27 +960,45 @@ in front of a D pin changes what a read returns and nothing else. The new
 value clears bit 0 and sets bit 1. Release 2.1's netlist has the decode of
 ``word_addr == 0`` on ``net38569`` (inv_6 ``rebuffer38569``), which depends
 on ``ahb_haddr[11:2]`` alone and is true on every ID read and on no other
-(section Sizing from two fixes). At an ID read the old D value is 1 on bit
-0 and 0 on bit 1, and elsewhere the decode is 0, so each bit takes one
-inverter and one NOR2 and passes the old value through unchanged on every
-other read.
+(section Sizing from two fixes). Elsewhere the decode is 0, so each gate
+below passes the old value through unchanged on every other read.
 
-=================  =========================  ===============  ========================
-D pin              New D                      Spare (kind)     Inputs
-=================  =========================  ===============  ========================
-read_data[0]       NOR(NOT old, decode)       spare_g022_inv1  A from ``_08805_``
-                                              spare_g022_nor1  A from inv1, B from decode
-read_data[1]       NOT NOR(old, decode)       spare_g022_nor0  A from ``_08878_``, B from decode
-                                              spare_g022_inv0  A from nor0
-=================  =========================  ===============  ========================
+Bit 0 is 1 at an ID read, and its D pin takes NOR(NOT old, decode) from an
+inverter and a NOR2. Bit 1 is 0 at an ID read. Its D pin is driven by the
+a31oi_1 ``_29571_``, Y = NOT(A1 A2 A3 + B1), and random simulation of
+release 2.1's netlist (three seeds, 802 ID reads, as in section Sizing
+from two fixes) shows B1 at 1 and A1 at 0 on every ID read. Gating B1 with
+the decode, B1 AND NOT decode = NOR(NOT B1, decode), therefore makes Y
+equal to 1 on an ID read and leaves it unchanged elsewhere. The
+equivalence proof, not the simulation, shows that this holds in every
+state.
 
-Each D pin is cut from its old net (``_08805_``, driven by o41a_1
-``_29498_``, and ``_08878_``, driven by a31oi_1 ``_29571_``), and each old
-net now ends on a spare input. Four nets are new (``eco2_id0_old_n``,
-``eco2_id0_d``, ``eco2_id1_d_n``, ``eco2_id1_d``), and the decode net gains
-two loads. The four spares leave the LO tie net of their group, which keeps
-its other six pins. eco2/id_change.tsv holds the change in spare kinds and
-eco2/choose_spares.py makes it concrete (section The choice of spares).
+=================  ============================  ===============  ===========================
+Pin                New value                     Spare (kind)     Inputs
+=================  ============================  ===============  ===========================
+read_data[0]/D     NOR(NOT old, decode)          spare_g022_inv1  A from ``_08805_``
+                                                 spare_g022_nor1  A from inv1, B from decode
+_29571_/B1         NOR(NOT B1, decode)           spare_g022_inv0  A from ``net46229``
+                                                 spare_g022_nor0  A from inv0, B from decode
+=================  ============================  ===============  ===========================
+
+The D pin of read_data[0] is cut from ``_08805_`` (o41a_1 ``_29498_``),
+which now ends on inv1. The B1 pin of ``_29571_`` is cut from
+``net46229`` (buf_4 ``rebuffer46526``), which now ends on inv0. Four nets
+are new (``eco2_id0_old_n``, ``eco2_id0_d``, ``eco2_id1_b1_n``,
+``eco2_id1_b1``), and the decode net gains two loads. The four spares leave
+the LO tie net of their group, which keeps its other six pins.
+eco2/id_change.tsv holds the change in spare kinds and eco2/choose_spares.py
+makes it concrete (section The choice of spares).
+
+Our first mapping of bit 1 put NOT NOR(old, decode) in front of the D pin,
+as section Sizing from two fixes had it. It routed the a31oi_1's output
+92 um to the spare, and the level's sign-off run failed the slew limit of
+0.5 ns at ss on that net (0.724 ns at spare_g022_nor0/A). Every spare is
+at least 69 um from ``_29571_``, so a weak gate's output cannot reach one.
+The gate's B1 input is driven by a buf_4, which drives the longer wire
+within the limit. A fix must therefore take its old signals from nets
+with strong drivers, and the spare-cell rules gain that rule.
 
 The rules of section Spare cells hold as follows. Every input of a used
 spare is driven, since an inverter has one input and each NOR2 takes two
@@ -999,9 +1017,9 @@ The choice of spares
 
 ``make eco2-choose`` runs eco2/choose_spares.py on release 2.1's final DEF.
 For each cell of the change, in file order, it ranks the spares of that
-kind by distance from their centre to the flop that the cell feeds, and it
-takes the nearest one that is free and whose pins can be reached. A spare
-is free while its inputs are on its own tie net and its outputs drive
+kind by distance from their centre to that of the flop or gate that the
+cell feeds, and it takes the nearest one that is free and whose pins can be
+reached. A spare is free while its inputs are on its own tie net and its outputs drive
 nothing. A pin can be reached when a contact fits on its li1 shape with the
 met1 pad of the kit's L1M1_PR at met1 spacing from every other net's met1,
 the cells' met1 obstructions and the power rails. The script writes why it
@@ -1011,10 +1029,10 @@ passes over each nearer spare. It wrote:
 
    bit0_inv: spare_g022_inv1, 73.4 um from u_ahb_regs.read_data[0]$_DFF_PP0_
    bit0_nor: spare_g022_nor1, 80.8 um from u_ahb_regs.read_data[0]$_DFF_PP0_
-   bit1_nor: spare_g022_nor0, 91.5 um from u_ahb_regs.read_data[1]$_DFF_PP0_
-     passed over spare_g022_nor1 at 75.7 um: taken by bit0_nor
-   bit1_inv: spare_g022_inv0, 69.7 um from u_ahb_regs.read_data[1]$_DFF_PP0_
-     passed over spare_g022_inv1 at 68.4 um: taken by bit0_inv
+   bit1_inv: spare_g022_inv0, 70.7 um from _29571_
+     passed over spare_g022_inv1 at 69.3 um: taken by bit0_inv
+   bit1_nor: spare_g022_nor0, 92.5 um from _29571_
+     passed over spare_g022_nor1 at 76.7 um: taken by bit0_nor
 
 ``make test-eco2-choose`` asks for an inverter at spare_g103_inv1 and
 passes only when the script passes over it because its Y pin has no free
@@ -1047,30 +1065,35 @@ layer (run record release-2.2).
 Timing and hold
 ~~~~~~~~~~~~~~~
 
-The new paths were timed with the flow's timer on the trial layout's own
-extraction, one corner a session (eco2/paths.tcl). The setup slack of the
-two D pins drops by about 0.7 ns at ss, because each bit adds a spare pair
-and about 80 um of wire each way. Hold improves on both pins at every
-corner, since the new gates only add delay.
+The new paths were timed with the flow's timer on the layout's own
+extraction, one corner a session (``make eco2-paths``). Bit 0's setup
+slack drops by 0.71 ns at ss, because it adds a spare pair and about 80 um
+of wire each way. Bit 1's drops by 0.38 ns, since its pair sits on the B1
+branch, which had more slack than the path through the gate. Hold improves
+or stays on both pins at every corner, since the new gates only add delay.
 
-=====  ======  ===========  ================  ================  ================  ================
-Mode   Corner  Check        read_data[0] 2.1  read_data[0] 2.2  read_data[1] 2.1  read_data[1] 2.2
-=====  ======  ===========  ================  ================  ================  ================
-func   ss      setup (ns)   +1.385            +0.680            +1.519            +0.663
-func   tt      setup (ns)   +4.599            +4.212            +4.682            +4.278
-func   ff      setup (ns)   +5.889            +5.620            +5.925            +5.657
-func   ss      hold (ns)    +1.632            +2.186            +1.461            +2.125
-func   tt      hold (ns)    +0.766            +1.123            +0.769            +1.119
-func   ff      hold (ns)    +0.432            +0.654            +0.432            +0.604
-shift  ss      setup (ns)   +45.250           +44.749           +45.160           +44.479
-shift  ff      hold (ns)    +0.582            +0.739            +0.597            +0.734
-=====  ======  ===========  ================  ================  ================  ================
+=====  ======  =======  ==============  ==============  ==============  ==============
+Mode   Corner  Check    read_data[0]    read_data[0]    read_data[1]    read_data[1]
+                        2.1 (ns)        2.2 (ns)        2.1 (ns)        2.2 (ns)
+=====  ======  =======  ==============  ==============  ==============  ==============
+func   ss      setup    +1.385          +0.678          +1.519          +1.137
+func   tt      setup    +4.599          +4.211          +4.682          +4.430
+func   ff      setup    +5.889          +5.619          +5.925          +5.722
+func   ss      hold     +1.632          +2.186          +1.461          +1.666
+func   tt      hold     +0.766          +1.124          +0.769          +0.808
+func   ff      hold     +0.432          +0.654          +0.432          +0.460
+shift  ss      setup    +45.250         +44.748         +45.160         +44.573
+shift  tt      setup    +47.623         +47.351         +47.514         +47.199
+shift  ff      setup    +48.518         +48.333         +48.436         +48.234
+shift  ss      hold     +1.911          +2.234          +1.904          +1.904
+shift  tt      hold     +0.966          +1.164          +0.965          +0.964
+shift  ff      hold     +0.582          +0.739          +0.597          +0.597
+=====  ======  =======  ==============  ==============  ==============  ==============
 
-The worst hclk path of the block is now read_data[1] at +0.663 ns in this
+The worst hclk path of the block is now read_data[0] at +0.678 ns in this
 timer, where it was read_data[16] at +0.82 ns, and ring_clk's +0.247 ns
-stays the block's worst. Through the decode net's other loads, paths to
-other endpoints move by 0.07 ns at most. The level's sign-off run gives the
-figures that count, with its own extraction (run record release-2.2).
+stays the block's worst. The level's sign-off run gives the figures that
+count, with its own extraction (run record release-2.2).
 
 A metal-only change cannot add a hold buffer. If hold at ff had failed on
 one of the D pins, the free spare_g022_buf0 (buf_4, 90.9 um from
