@@ -16,6 +16,10 @@ PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM_FOURSTATE = poppy sim
 # Lines that the simulator prints after the bench's verdict
 SIM_FOURSTATE_NOTES = ^poppy:
+# Timing runs of a bench that annotates an SDF: negative timing-check
+# limits act, each miss makes its register unknown, and the misses are
+# listed in timing_checks.tsv in the run folder, one a line under a header
+SIM_FOURSTATE_TIMING = +neg_tchk -tchk_xgen -tchk_report timing_checks.tsv
 
 # Synthesis
 SYNTH_DIR := build/synth
