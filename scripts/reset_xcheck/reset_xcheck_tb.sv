@@ -1,7 +1,11 @@
 // Control outputs after reset, from an unknown start state
 `timescale 1ns / 1ps
 
-module reset_xcheck_tb;
+module reset_xcheck_tb #(
+  // The level's ID value, from the runner. It has no default, so a run that
+  // does not name it stops at elaboration.
+  parameter logic [31:0] ID_VALUE
+);
 
   localparam realtime RING_PERIOD = 13.333ns;
   localparam realtime RX_PERIOD = 13.333ns;
@@ -9,7 +13,6 @@ module reset_xcheck_tb;
   localparam realtime PORT_PERIOD = 16.0ns;
   localparam int RESET_HCLK_CYCLES = 20;
   localparam int RUN_RING_CYCLES = 400;
-  localparam logic [31:0] ID_VALUE = 32'h4B530001;
 
   `include "block_pins.svh"
 
