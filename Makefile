@@ -153,5 +153,5 @@ signoff-kayagum_sar_90_eco2:
 .PHONY: ci
 ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad \
   test-clock-targets test-hold-buffers test-hold-report eco-bench eco-synth eco-equiv eco-early \
-  grade-bench ahb-pipeline test-ahb-pipeline-bad grade-synth grade-equiv grade-early spare-early test-compare-abstracts \
+  grade-bench ahb-pipeline test-ahb-pipeline-bad test-ahb-cases-bad grade-synth grade-equiv grade-early spare-early test-compare-abstracts \
   eco2-synth eco2-equiv eco2-early

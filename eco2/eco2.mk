@@ -208,14 +208,26 @@ eco2-compare-latencies:
 eco2-compare-abstract:
 	python3 scripts/compare_abstracts.py $(SPARE_BUILD)/views/$(DESIGN).lef $(ECO2_VIEWS)/$(DESIGN).lef
 
-# Every check runs, and the target fails at the end if one of them failed
+# The AHB test on the patched RTL, with the level's ID value
+.PHONY: eco2-ahb-rtl
+eco2-ahb-rtl: CHECK_ID_VALUE = $(ECO2_ID_VALUE)
+eco2-ahb-rtl: AHB_LIMITS = signoff/kayagum_sar_90_eco2.limits.toml
+eco2-ahb-rtl: $(ECO2_DESIGN) $(CHECK_MODELS)
+	@$(AHB_PIPELINE) --label "release 2.2 RTL" --out $(ECO2_BUILD)/checks/ahb_pipeline/rtl --design $(ECO2_RTL_FILES)
+
+# Every check runs, and the target fails at the end if one of them failed.
+# The checks of the second list take the level's variables themselves.
+ECO2_OWN_PLAIN := eco2-check-floorplan eco2-compare-latencies eco2-compare-abstract eco2-ahb-rtl \
+  eco2-spare-check test-eco2-spare-check eco2-mask-check test-eco2-mask-check eco2-slew-check test-eco2-slew-check \
+  eco2-prove test-eco2-prove test-eco2-choose ahb-pipeline-releases
 eco2-own-checks: eco2-views
 	@status=0; \
-	for check in eco2-check-floorplan $(ECO2_OWN_CHECKS) eco2-compare-latencies eco2-compare-abstract \
-	    eco2-spare-check test-eco2-spare-check eco2-mask-check test-eco2-mask-check \
-	    eco2-prove test-eco2-prove test-eco2-choose; do \
+	for check in $(ECO2_OWN_CHECKS); do \
 	  echo "==== $$check on release 2.2"; \
-	  case $$check in eco2-*|test-eco2-*) level=;; *) level='$(ECO2_LEVEL)';; esac; \
-	  eval $(MAKE) --no-print-directory $$check $$level || { status=1; echo "==== $$check on release 2.2 FAILED"; }; \
+	  $(MAKE) --no-print-directory $$check $(ECO2_LEVEL) || { status=1; echo "==== $$check on release 2.2 FAILED"; }; \
+	done; \
+	for check in $(ECO2_OWN_PLAIN); do \
+	  echo "==== $$check on release 2.2"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "==== $$check on release 2.2 FAILED"; }; \
 	done; \
 	exit $$status
