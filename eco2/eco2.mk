@@ -47,8 +47,9 @@ eco2-early: $(ECO2_SYNTH_NETLIST)
 	signoff run $(ECO2_CONFIG) --early $(ECO2_SYNTH_NETLIST) --out $(BUILD)/signoff-eco2-early
 
 # Spares for the change, chosen on release 2.1's final layout
+ECO2_LOGIC := eco2/id_change.tsv
 ECO2_CHANGE := $(ECO2_WORK)/change.tsv
-ECO2_USED := $(ECO2_WORK)/used.tsv
+ECO2_USED := $(dir $(ECO2_CHANGE))used.tsv
 ECO2_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 ECO2_CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 CHOOSE_SPARES = python3 eco2/choose_spares.py --def $(SPARE_FLOW)/final.def --lef $(ECO2_TECH_LEF) --lef $(ECO2_CELL_LEF)
@@ -57,11 +58,11 @@ CHOOSE_SPARES = python3 eco2/choose_spares.py --def $(SPARE_FLOW)/final.def --le
 
 eco2-choose: $(ECO2_CHANGE)
 
-$(eval $(call signature_of,eco2_choose,$(SPARE_FLOW)/final.def eco2/id_change.tsv eco2/choose_spares.py))
+$(eval $(call signature_of,eco2_choose,$(SPARE_FLOW)/final.def $(ECO2_LOGIC) eco2/choose_spares.py))
 $(ECO2_CHANGE): $(call signature,eco2_choose)
 	@mkdir -p $(@D)
-	@set -o pipefail; $(CHOOSE_SPARES) --change eco2/id_change.tsv --out $@ --used $(ECO2_USED) \
-	  | tee $(ECO2_WORK)/choose.log || { rm -f $@; exit 1; }
+	@set -o pipefail; $(CHOOSE_SPARES) --change $(ECO2_LOGIC) --out $@ --used $(ECO2_USED) \
+	  | tee $(@D)/choose.log || { rm -f $@; exit 1; }
 
 # The choice must pass over a spare whose output has no room for a
 # contact: spare_g103_inv1's Y lies under the met1 of four nets
@@ -148,17 +149,19 @@ test-eco2-prove: $(ECO2_FLOW)/final.def $(ECO2_SYNTH_NETLIST)
 # Timing of the changed paths against release 2.1's, one timer session
 # for each layout, mode and corner
 ECO2_PATHS := $(ECO2_BUILD)/paths
+ECO2_TIMED_PINS := u_ahb_regs.read_data[0]$$_DFF_PP0_/D u_ahb_regs.read_data[1]$$_DFF_PP0_/D
 ECO2_PATH_SESSIONS := $(foreach level,spares eco2,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(level)_$(mode)_$(corner))))
 .PHONY: eco2-paths
-eco2-paths: $(ECO2_FLOW)/final.def $(SPARE_FLOW)/final.def
+eco2-paths: $(ECO2_FLOW)/final.def $(SPARE_FLOW)/final.def $(ECO2_CHANGE)
 	@mkdir -p $(ECO2_PATHS)
 	@status=0; for session in $(ECO2_PATH_SESSIONS); do \
 	  set -- $$(echo $$session | tr _ ' '); \
 	  FLOW_BUILD=$(abspath $(BUILD))/$$1/flow PDK_ROOT=$(PDK_ROOT) PATHS_CORNER=$$3 \
+	  PATHS_PINS='$(ECO2_TIMED_PINS)' PATHS_CHANGE=$(abspath $(ECO2_CHANGE)) \
 	  PATHS_SDC=$(abspath $(ECO2_BUILD))/constraints/$$2.sdc PATHS_OUT=$(abspath $(ECO2_PATHS))/$$session.tsv \
 	    $(PNR) eco2/paths.tcl > $(ECO2_PATHS)/$$session.log 2>&1 || { status=1; echo "eco2-paths: $$session failed"; }; \
 	done; exit $$status
-	@python3 eco2/path_table.py $(ECO2_PATHS) | tee $(ECO2_PATHS)/table.txt
+	@python3 eco2/path_table.py $(ECO2_PATHS) $(ECO2_TIMED_PINS) | tee $(ECO2_PATHS)/table.txt
 
 # The flow's rules on the change's build, with the grade's block folder and
 # the patched copy's constraints and RTL. The inner make takes the layout
@@ -231,3 +234,29 @@ eco2-own-checks: eco2-views
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "==== $$check on release 2.2 FAILED"; }; \
 	done; \
 	exit $$status
+
+# Slew at ss on every pin of the change's nets, against the constraints'
+# set_max_transition of 0.5 ns, on the flow's timer. Its bad case builds
+# the first mapping of bit 1, which hung an a31oi_1 output on 92 um of
+# wire, and must fail on that gate's output.
+ECO2_SLEW_LIMIT := 0.5
+ECO2_SLEW_BAD := $(ECO2_BUILD)/slew-bad
+eco2_slew = FLOW_BUILD=$(abspath $(1)) PDK_ROOT=$(PDK_ROOT) FLOW_HOOKS=$(if $(FLOW_HOOKS),$(abspath $(FLOW_HOOKS))) \
+  SLEW_SDC=$(abspath $(ECO2_FUNC_SDC)) SLEW_CHANGE=$(abspath $(2)) SLEW_LIMIT=$(ECO2_SLEW_LIMIT) $(PNR) eco2/slew.tcl
+
+.PHONY: eco2-slew-check test-eco2-slew-check
+eco2-slew-check: $(ECO2_FLOW)/final.def
+	@set -o pipefail; $(call eco2_slew,$(ECO2_FLOW),$(ECO2_CHANGE)) 2>&1 | grep -E '^slew|rror'
+
+test-eco2-slew-check: $(SPARE_FLOW)/final.def
+	@rm -rf $(ECO2_SLEW_BAD)
+	@mkdir -p $(ECO2_SLEW_BAD)/flow
+	@$(MAKE) --no-print-directory $(ECO2_SLEW_BAD)/flow/final.def ECO2_FLOW=$(ECO2_SLEW_BAD)/flow \
+	  ECO2_LOGIC=eco2/first_mapping.tsv ECO2_CHANGE=$(ECO2_SLEW_BAD)/change.tsv SIGNATURES=$(ECO2_SLEW_BAD)/signatures \
+	  -o $(SPARE_FLOW)/final.def -o $(SPARE_FLOW)/final.odb > $(ECO2_SLEW_BAD)/layout.log 2>&1 \
+	  || { tail -5 $(ECO2_SLEW_BAD)/layout.log; echo "test-eco2-slew-check: the first mapping did not route"; exit 1; }
+	@if $(call eco2_slew,$(ECO2_SLEW_BAD)/flow,$(ECO2_SLEW_BAD)/change.tsv) > $(ECO2_SLEW_BAD).log 2>&1; then \
+	  echo "eco2-slew-check passed the first mapping"; exit 1; fi
+	@grep -E '^slew _29571_/Y +_08878_ +0\.[5-9][0-9]* ns OVER$$' $(ECO2_SLEW_BAD).log \
+	  || { echo "eco2-slew-check failed for another reason"; tail -5 $(ECO2_SLEW_BAD).log; exit 1; }
+	@echo "eco2-slew-check: the first mapping failed on the a31oi_1 output as expected"

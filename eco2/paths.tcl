@@ -1,6 +1,6 @@
 # Setup and hold of the paths that release 2.2 changes, at one corner and mode
 
-foreach name {FLOW_BUILD PATHS_CORNER PATHS_SDC PATHS_OUT} {
+foreach name {FLOW_BUILD PATHS_CORNER PATHS_SDC PATHS_OUT PATHS_PINS PATHS_CHANGE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -19,22 +19,26 @@ read_spef -min $::env(FLOW_BUILD)/final_min.spef
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 
-# The two read_data D pins and every load of the decode net and of the
-# read mux outputs that fed them
-set block [ord::get_db_block]
-set endpoints {}
-foreach flop {u_ahb_regs.read_data[0]$_DFF_PP0_ u_ahb_regs.read_data[1]$_DFF_PP0_} {
-  lappend endpoints "$flop/D"
-}
-foreach net {net38569 _08805_ _08878_} {
-  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-    lappend endpoints [get_full_name $pin]
+# The D pins of the changed registers, every edited pin and every load of
+# the change list's nets that the layout has (release 2.1 lacks the new ones)
+set endpoints $::env(PATHS_PINS)
+set channel [open $::env(PATHS_CHANGE)]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] instance pin net
+  lappend endpoints "$instance/$pin"
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $net] -filter "direction == input"] {
+    lappend endpoints [get_full_name $load]
   }
 }
+close $channel
 
 set channel [open $::env(PATHS_OUT) w]
 puts $channel [join {pin side slack_ns startpoint endpoint} "\t"]
 foreach pin [lsort -unique $endpoints] {
+  if {[get_pins -quiet $pin] eq ""} {
+    error "no pin $pin in the layout"
+  }
   foreach side {max min} {
     set paths [find_timing_paths -through [get_pins $pin] -path_delay $side -group_path_count 1]
     if {[llength $paths] == 0} {
