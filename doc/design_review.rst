@@ -515,3 +515,130 @@ Every fix below is in the plan's text, for the next metal-only change.
      - A fix that takes it moves one of those nets first. The spare check
        does not look for such pins (listed as open).
      - none
+
+Release 2.2 review
+------------------
+
+Two reviewers who had no part in the change read it. The first read the
+bench patch against the locked bench as the earlier patches leave it, and
+the patched RTL against the grade's. The second read the requirements, the
+plan's sections Metal-only change, release 2.2 and Spare cells and rows S1
+to S8, and hunted faults in the five cases below on the layouts, with
+scripts of its own. The layout changed while it read, from the first
+mapping of bit 1 to the one that gates B1, and it checked both. It found
+no fault in the five cases: every input of the four used spares is driven
+and the tie net keeps its other pins, ``_08805_`` and ``_08878_`` were the
+old D nets and net38569 equals ``word_addr == 0`` over all 1,024 values,
+read_data keeps its reset and the four-state run with the new ID passes
+(and fails with the old one), SCD, SCE and the chain list are unchanged,
+and li1 and every layer below it are unchanged in the GDS. Its own
+equivalence run told release 2.1's netlist from the patched RTL at
+``ahb_hrdata[0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bench patch that changes more than the expected ID value, or an
+       ID check that now runs against the wrong value. The patched bench
+       differs from the grade's in one line (the ID constant), and the
+       patched RTL in one line. The ID checks that run against 4B530002
+       are the bring-up read, the read after a write to ID, the reads at
+       the first three hclk edges after hrst_n and the read during
+       port_rst_n. No other check uses the constant, and both patches
+       apply with no offset or fuzz.
+     - none found
+     - none
+     - the bench on the patched copy (sign-off's bench item, every run
+       passes); with the grade's RTL in the same copy, exactly the seven
+       ID checks fail
+   * - T1
+     - The first mapping of bit 1 hung the a31oi_1 ``_29571_``'s output
+       on 92 um of wire to a spare. Its slew at ss was 0.724 ns by
+       sign-off (0.77 ns by the flow's timer), over the constraints'
+       0.5 ns, and none of the change's scripts looked at slew.
+     - serious
+     - Bit 1 now gates the gate's B1 input, which a buf_4 drives. The
+       metal-only flow checks the slew of every pin on the change's nets
+       at ss after the route, and the plan gives the rule.
+     - sign-off's electrical check; ``make eco2-slew-check`` and its bad
+       case, which routes the first mapping and must fail on that output
+   * - T2
+     - The plan's hold fallback (an inverter pair in front of read_data[0])
+       would cost setup one for one, because the pin's worst hold and
+       setup paths share every cell from ``_29498_`` to the pin, and the
+       inverters it named are beyond the stated distance.
+     - minor
+     - The plan states that hold has margin (+0.654 and +0.460 ns at ff),
+       that a delay would go on the hold path's own branch, and which
+       spares would serve.
+     - the level's sign-off hold at ff
+   * - T3
+     - No check in the repository showed that li1 and the layers below it
+       are unchanged. The frozen table holds via4 and met5 and compares
+       cells, not shapes, and the mask list had no make rule.
+     - minor
+     - The mask list compares the two GDS files layer by layer and fails
+       if a layer below mcon changed, with a bad case that moves one li1
+       shape.
+     - ``make eco2-mask-check`` and ``test-eco2-mask-check`` in the
+       level's own checks
+   * - T4
+     - The spare-cell check did not know the used spares, so it failed on
+       release 2.2's layout, and its reach counted used spares as free.
+       Counting free spares only, 597 cells near spare_g022 have no free
+       INV within 175 um (272.3 um at worst) and 579 no free NOR2.
+     - minor
+     - The check reads the change's used-spare list, holds every other
+       spare tied and open, and gives the reach of the free spares
+       apart. The plan and the README state the loss of reach.
+     - ``make eco2-spare-check`` and its bad case, a used spare left with
+       a tied input
+   * - T5
+     - The plan said that the new gates only add delay to hold paths, but
+       the decode reaches read_data[0] through one NOR2 and that path's
+       hold at ff fell from +0.946 to +0.723 ns. Two figures had no source
+       in the project's outputs, and the timing script's endpoints were
+       fixed to the first mapping's nets.
+     - minor
+     - Plan text corrected, the figures taken from the flow's final
+       report, and the endpoints read from the change list.
+     - ``make eco2-paths``
+   * - T6
+     - The frozen run and a comment of the sign-off configuration were of
+       the first mapping.
+     - minor
+     - The level's sign-off ran again on the current layout, and the
+       comment names the two nets that lose a pin.
+     - the level's sign-off run (frozen, goals)
+   * - T7
+     - The Integration notes tell pattern generation to count every cell
+       named spare_g* as tied and unused, but from release 2.2 four of them
+       are on the ID read path. A reference to a release 2.2 section had no
+       section.
+     - minor
+     - Section Release 2.2 of the Integration notes lists the used spares
+       as exceptions and asks for patterns from release 2.2's netlist.
+     - none, since the project makes no test patterns
+   * - T8
+     - The requirements put an ECO's RTL and test changes in eco/, and
+       release 2.2's patches were in eco2/. The bench patch is not in the
+       lock, as the earlier bench patches are.
+     - minor
+     - The patches moved to eco/, next to release 1.1's, and the stage
+       scripts stay in eco2/. The bench patch stays outside the lock,
+       reviewed as row R1.
+     - the lock check, the bench on the patched copy
+   * - T9
+     - The AHB test with delays did not run on release 2.2, although the
+       change sits on the AHB read path.
+     - minor
+     - Release 2.2's own checks run it on releases 1.1 to 2.2 and on the
+       patched RTL.
+     - ``make ahb-pipeline-releases`` and ``eco2-ahb-rtl``

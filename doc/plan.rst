@@ -997,8 +997,12 @@ as section Sizing from two fixes had it. It routed the a31oi_1's output
 0.5 ns at ss on that net (0.724 ns at spare_g022_nor0/A). Every spare is
 at least 69 um from ``_29571_``, so a weak gate's output cannot reach one.
 The gate's B1 input is driven by a buf_4, which drives the longer wire
-within the limit. A fix must therefore take its old signals from nets
-with strong drivers, and the spare-cell rules gain that rule.
+within the limit. Bit 0's old net is driven by an o41a_1, whose output
+stage drives its 83 um at 0.377 ns. A fix must therefore check the slew of
+every net that gains wire, and ``make eco2-slew-check`` does so on the
+flow's timer at ss after the route, against the constraints' 0.5 ns. Its
+bad case, ``make test-eco2-slew-check``, routes the first mapping again
+(eco2/first_mapping.tsv) and must fail on the a31oi_1's output.
 
 The rules of section Spare cells hold as follows. Every input of a used
 spare is driven, since an inverter has one input and each NOR2 takes two
@@ -1069,8 +1073,11 @@ The new paths were timed with the flow's timer on the layout's own
 extraction, one corner a session (``make eco2-paths``). Bit 0's setup
 slack drops by 0.71 ns at ss, because it adds a spare pair and about 80 um
 of wire each way. Bit 1's drops by 0.38 ns, since its pair sits on the B1
-branch, which had more slack than the path through the gate. Hold improves
-or stays on both pins at every corner, since the new gates only add delay.
+branch, which had more slack than the path through the gate. The worst
+hold path of each pin comes from a counter or status register and gains
+the spares' delay, so hold improves or stays. The decode now reaches
+read_data[0] through one NOR2, and that path's hold at ff drops from
++0.946 to +0.723 ns, above the pin's worst.
 
 =====  ======  =======  ==============  ==============  ==============  ==============
 Mode   Corner  Check    read_data[0]    read_data[0]    read_data[1]    read_data[1]
@@ -1090,16 +1097,22 @@ shift  tt      hold     +0.966          +1.164          +0.965          +0.964
 shift  ff      hold     +0.582          +0.739          +0.597          +0.597
 =====  ======  =======  ==============  ==============  ==============  ==============
 
-The worst hclk path of the block is now read_data[0] at +0.678 ns in this
-timer, where it was read_data[16] at +0.82 ns, and ring_clk's +0.247 ns
-stays the block's worst. The level's sign-off run gives the figures that
-count, with its own extraction (run record release-2.2).
+The flow's final report gives hclk's worst setup at ss as +0.643 ns,
+against +0.783 ns on release 2.1, and ring_clk's +0.247 ns stays the
+block's worst in that timer. The level's sign-off run gives the figures
+that count, with its own extraction (run record release-2.2).
 
-A metal-only change cannot add a hold buffer. If hold at ff had failed on
-one of the D pins, the free spare_g022_buf0 (buf_4, 90.9 um from
-read_data[0]) would be put into the path, or an inverter pair, which the
-choice script finds in spare_g010 (187.4 and 194.8 um away) once spare_g022's
-two are used. The script takes them like any other spare.
+A metal-only change cannot add a hold buffer, and none is needed, since
+hold at ff keeps +0.654 and +0.460 ns on the two pins. A delay could not
+simply go in front of read_data[0], because its worst hold path and its
+worst setup path share every cell from ``_29498_`` to the D pin, so any
+delay there costs setup one for one. It would have to go on the hold path's
+own branch, from the counter registers, where a spare buf_4 (spare_g022_buf0,
+91 um away) or an inverter pair would serve. Once spare_g022's inverters
+are used, the nearest free ones are 187 um away (spare_g010), beyond the
+stated distance, and a NAND2 or XOR2 of spare_g022 with one input left on
+HI would invert in their place. Any such fix is timed like the change
+itself.
 
 Equivalence
 ~~~~~~~~~~~

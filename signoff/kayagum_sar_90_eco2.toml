@@ -164,7 +164,7 @@ reason = "Release 2.2 is a metal-only change on release 2.1's routed layout. Fou
 
 # The change's own targets, from the plan (section Metal-only change,
 # release 2.2): no cell is added, removed, resized or moved. Eight nets are
-# routed, the four new ones, the two that lose a D pin, the decode net and
+# routed, the four new ones, the two that lose a pin, the decode net and
 # the group's LO tie net, and the router may move as many again beside them.
 [[goal]]
 figure = "cells_added"
