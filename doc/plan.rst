@@ -953,7 +953,7 @@ taps, the clock trees and the abstract stay as release 2.1 drew them. The
 The logic
 ~~~~~~~~~
 
-The RTL change is one line of eco2/rtl.patch, the ID constant of the AHB
+The RTL change is one line of eco/id_rtl.patch, the ID constant of the AHB
 slave, applied after the grade's patches. The read mux feeds the D pins of
 ``u_ahb_regs.read_data``, whose clock gate opens only on a read, so a gate
 in front of a D pin changes what a read returns and nothing else. The new

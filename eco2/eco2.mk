@@ -1,11 +1,11 @@
 # Release 2.2, level kayagum_sar_90_eco2: the 90 MHz grade's own ID value,
 # made in metal with release 2.1's spare cells. The frozen sources are
-# copied to build/eco2/ with the grade's patches and this folder's, then
-# simulated, synthesized and proved. Needs the grade's and the spares'
-# variables (grade90/grade90.mk, spares/spares.mk).
+# copied to build/eco2/ with the grade's patches and the change's RTL and
+# bench patches in eco/, then simulated, synthesized and proved. Needs the
+# grade's and the spares' variables (grade90/grade90.mk, spares/spares.mk).
 
 ECO2_BUILD := $(BUILD)/eco2
-ECO2_PATCHES := $(GRADE_PATCHES) eco2/rtl.patch eco2/bench.patch
+ECO2_PATCHES := $(GRADE_PATCHES) eco/id_rtl.patch eco/id_bench.patch
 ECO2_CONFIG := signoff/kayagum_sar_90_eco2.toml
 ECO2_DESIGN := $(ECO2_BUILD)/design.json
 ECO2_FLOW := $(ECO2_BUILD)/flow
