@@ -462,6 +462,83 @@ third could be made in metal. The fix then goes through the project's
 ECO flow and its own sign-off configuration, with a frozen table that
 keeps the base layers.
 
+Release 2.2, the ID value in metal
+----------------------------------
+
+Release 2.2 is release 2.1 with the 90 MHz grade's own ID value, level
+``kayagum_sar_90_eco2``. The change is made in metal and vias alone, with
+four spare cells of group spare_g022, so every cell, the fill, the taps
+and the clock trees are release 2.1's. The plan (section Metal-only
+change, release 2.2) derives the logic, the choice of spares, the masks
+and the timing.
+
+ID values
+~~~~~~~~~
+
+============  ===============  ==========
+Grade         Releases         ID
+============  ===============  ==========
+75 MHz        1.0, 1.1         0x4B530001
+90 MHz        2.0, 2.1         0x4B530001
+90 MHz        2.2              0x4B530002
+============  ===============  ==========
+
+Software that must tell the grades apart reads ID once after hrst_n. A
+90 MHz block of release 2.0 or 2.1 reads as the 75 MHz grade.
+
+What changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ID register reads 0x4B530002. Bit 0 of the read register takes
+  NOR(NOT old, decode) from spare_g022_inv1 and spare_g022_nor1, and bit
+  1's last read-mux gate (``_29571_``) takes its B1 input through
+  spare_g022_inv0 and spare_g022_nor0, gated by the decode of address 0.
+  Every other read returns what it did.
+- Eight nets are routed: four new ones, the two that each lost a pin
+  (``_08805_``, ``net46229``), the decode net ``net38569``, which gained
+  two loads, and the tie net spare_g022_lo, which lost six pins. No other
+  net moved.
+- The masks that change are mcon, met1, via, met2, via2, met3, via3 and
+  met4. li1 and every layer below it, and via4 and met5, are release
+  2.1's. The mask list of the level's views gives the changed area of
+  each layer.
+- The four used spares keep their names. Pattern generation must count
+  them as used logic, unlike the other cells named spare_g*, and the
+  patterns and chain list must come from release 2.2's netlist. 376 of
+  the 378 inverters and 376 of the 378 NOR2 stay free, but some cells near
+  the AHB slave now have their nearest free inverter and NOR2 farther than
+  175 um (plan, section Metal-only change, release 2.2).
+
+The sign-off command's figures on the two changed D pins, in ns, from the
+level's sign-off on the working build of commit 8872f9e (the release
+run's figures are in run record release-2.2). Every block-wide worst
+figure of its timing report is release 2.1's (setup +0.442 ns func and
++7.284 ns shift at ss, hold +0.125 ns at ff).
+
+===========  =====  ======  ============  ============  ============  ============
+Check        Mode   Corner  read_data[0]  read_data[0]  read_data[1]  read_data[1]
+                            2.1           2.2           2.1           2.2
+===========  =====  ======  ============  ============  ============  ============
+setup        func   ss      +1.606        +0.930        +1.746        +1.373
+setup        func   tt      +4.840        +4.501        +4.907        +4.685
+setup        func   ff      +6.113        +5.934        +6.152        +5.992
+hold         func   ss      +1.876        +2.494        +1.755        +1.938
+hold         func   tt      +0.908        +1.281        +0.931        +0.945
+hold         func   ff      +0.529        +0.748        +0.540        +0.554
+hold         shift  ss      +2.029        +2.594        +2.245        +2.244
+hold         shift  ff      +0.592        +0.813        +0.687        +0.711
+===========  =====  ======  ============  ============  ============  ============
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- The outline, pins, pin order, pin layers and supply rings, and the
+  abstract, which ``make signoff`` compares with release 2.1's.
+- The clock trees and every sink's latency, the scan chains and their
+  chain list, and the 1,599 hold buffers.
+- Every function but the ID value, the clock rates, port budgets and
+  scan protocol (section Release 2.0, the 90 MHz grade).
+
 Hand-off views
 --------------
 
