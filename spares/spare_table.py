@@ -6,7 +6,7 @@ import hashlib
 import os
 import sys
 
-from check_spares import LIBRARY, ROLES, InputError, find_groups, place, read_def, read_lef
+from check_spares import LIBRARY, ROLES, SPARE_NAME, InputError, find_groups, place, read_def, read_lef, read_used
 
 
 def digest(path):
@@ -17,7 +17,7 @@ def digest(path):
     return sha.hexdigest()
 
 
-def rows(layout, cells, groups):
+def rows(layout, cells, groups, used):
     for number, members in groups.items():
         names = [members[role] for role in ROLES if role in members]
         places = [place(layout, cells, name) for name in names]
@@ -26,8 +26,27 @@ def rows(layout, cells, groups):
         box = (min(box[0] for _, box in places), min(box[1] for _, box in places),
                max(box[2] for _, box in places), max(box[3] for _, box in places))
         kinds = [layout["components"][name][0].replace(LIBRARY, "") for name in names]
-        yield [f"spare_g{number}", f"{x:.2f}, {y:.2f}", "({:.2f}, {:.2f}) to ({:.2f}, {:.2f})".format(*box),
-               ", ".join(names), ", ".join(kinds)]
+        row = [f"spare_g{number}", f"{x:.2f}, {y:.2f}", "({:.2f}, {:.2f}) to ({:.2f}, {:.2f})".format(*box),
+               ", ".join(name + (" (used)" if name in (used or ()) else "") for name in names), ", ".join(kinds)]
+        if used is not None:
+            row.insert(1, f"{sum(name in used for name in names)} of {len(names)}")
+        yield row
+
+
+def mark_used(layout, cells, rows, path):
+    """Names of the used spares, once every row names a spare cell of the layout and a pin of it."""
+    names = set()
+    for number, name, pin, _ in rows:
+        match = SPARE_NAME.fullmatch(name)
+        if name not in layout["components"]:
+            raise InputError(f"{path}:{number}: used spare {name} not in the layout")
+        if not match or match.group(2) not in ROLES:
+            raise InputError(f"{path}:{number}: {name} is not a spare_gNNN_<role> cell")
+        master = layout["components"][name][0]
+        if pin not in cells[master]["inputs"] + cells[master]["outputs"]:
+            raise InputError(f"{path}:{number}: no pin {pin} on {name} ({master})")
+        names.add(name)
+    return names
 
 
 def main():
@@ -35,10 +54,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell sizes")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
+    parser.add_argument("--used", help="TSV of the used spares' pins and nets, to mark them")
     args = parser.parse_args()
 
     try:
         cells = read_lef(args.lef)
+        used = read_used(args.used) if args.used else None
         layout = read_def(args.def_file, nets=False)
         groups, unknown = find_groups(layout)
         if not groups:
@@ -48,6 +69,8 @@ def main():
         if missing:
             raise InputError("no LEF size for " + " ".join(missing))
         sha = digest(args.def_file)
+        if used is not None:
+            used = mark_used(layout, cells, used, args.used)
     except (InputError, OSError) as error:
         print(f"spare_table: {error}")
         return 2
@@ -66,13 +89,18 @@ def main():
         f"The layout holds {len(groups)} groups in a die of {width:,.0f} x {height:,.0f} um.",
         "Every group lists its cells in role order, which is " + roles + ".",
         "The centre is the mean of the cells' centres, and the box is their outline, both in um from the die origin.",
-        "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "   :widths: 10 12 24 34 20",
-        "",
     ]
-    for row in [["Group", "Centre (um)", "Box (um)", "Cells", "Kinds"]] + list(rows(layout, cells, groups)):
+    headers = ["Group", "Centre (um)", "Box (um)", "Cells", "Kinds"]
+    widths = "10 12 24 34 20"
+    if used is not None:
+        taken = sorted({SPARE_NAME.fullmatch(name).group(1) for name in used})
+        lines += [f"Cells marked (used) are taken by a fix, as listed in {args.used}, and are no longer free.",
+                  f"Used cells: {len(used)}, in {', '.join('spare_g' + number for number in taken)}.",
+                  "The column Used gives the number of used cells of each group."]
+        headers.insert(1, "Used")
+        widths = "10 8 12 22 30 18"
+    lines += ["", ".. list-table::", "   :header-rows: 1", f"   :widths: {widths}", ""]
+    for row in [headers] + list(rows(layout, cells, groups, used)):
         lines += [f"   * - {row[0]}"] + [f"     - {cell}" for cell in row[1:]]
     for role in ROLES:
         lacking = [f"spare_g{number}" for number, members in groups.items() if role not in members]
@@ -84,7 +112,8 @@ def main():
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"spare_table: {len(groups)} groups from {args.def_file} written to {args.out}")
+    marked = f", {len(used)} used spares marked" if used is not None else ""
+    print(f"spare_table: {len(groups)} groups from {args.def_file} written to {args.out}{marked}")
     return 0
 
 
