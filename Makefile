@@ -64,6 +64,7 @@ include eco/eco.mk
 include grade90/grade90.mk
 include spares/spares.mk
 include eco2/eco2.mk
+include scripts/masks.mk
 
 # Sign-off command runs, each in its own folder
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

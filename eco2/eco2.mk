@@ -199,11 +199,20 @@ $(ECO2_FLOW)/eco.def: $(call signature,eco2_def)
 	@ECO_DB=$(ECO2_FLOW)/eco.odb ECO_DEF=$@ $(PNR) eco/write_def.tcl > $(ECO2_FLOW)/logs/eco_def.log 2>&1 \
 	  || { tail -20 $(ECO2_FLOW)/logs/eco_def.log; rm -f $@; exit 1; }
 
-# The floorplan check counts every cell, so it reads the layout before the
-# final stage, whose fill adds nothing here
+# The change starts from release 2.1's filled layout, so the floorplan
+# check leaves the fill out of the utilization. Without that it must fail.
+ECO2_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(BASE_FLOW_DIR)/settings.tcl \
+  --settings $(GRADE_FLOW_DIR)/settings.tcl --spares 'spare_g*_flop*'
 eco2-check-floorplan: $(ECO2_FLOW)/eco.def
-	python3 scripts/check_floorplan.py --settings $(BASE_FLOW_DIR)/settings.tcl --settings $(GRADE_FLOW_DIR)/settings.tcl \
-	  --spares 'spare_g*_flop*' $<
+	$(ECO2_FLOORPLAN) --leave-out 'sky130_fd_sc_hd__fill_*' $<
+
+.PHONY: test-eco2-check-floorplan
+test-eco2-check-floorplan: $(ECO2_FLOW)/eco.def
+	@if $(ECO2_FLOORPLAN) $< > $(ECO2_BUILD)/check_floorplan_fill.log 2>&1; then \
+	  echo "check_floorplan passed the utilization with the fill counted"; exit 1; fi
+	@grep -E '^FAIL utilization: ' $(ECO2_BUILD)/check_floorplan_fill.log \
+	  || { echo "check_floorplan failed for another reason"; cat $(ECO2_BUILD)/check_floorplan_fill.log; exit 1; }
+	@echo "check_floorplan: the layout with its fill counted failed as expected"
 
 eco2-compare-latencies:
 	python3 spares/compare_latencies.py $(SPARE_FLOW)/clock_targets $(ECO2_FLOW)/clock_targets
@@ -220,7 +229,7 @@ eco2-ahb-rtl: $(ECO2_DESIGN) $(CHECK_MODELS)
 
 # Every check runs, and the target fails at the end if one of them failed.
 # The checks of the second list take the level's variables themselves.
-ECO2_OWN_PLAIN := eco2-check-floorplan eco2-compare-latencies eco2-compare-abstract eco2-ahb-rtl \
+ECO2_OWN_PLAIN := eco2-check-floorplan test-eco2-check-floorplan eco2-compare-latencies eco2-compare-abstract eco2-ahb-rtl \
   eco2-spare-check test-eco2-spare-check eco2-mask-check test-eco2-mask-check eco2-slew-check test-eco2-slew-check \
   eco2-prove test-eco2-prove test-eco2-choose ahb-pipeline-releases
 eco2-own-checks: eco2-views
@@ -260,3 +269,39 @@ test-eco2-slew-check: $(SPARE_FLOW)/final.def
 	@grep -E '^slew _29571_/Y +_08878_ +0\.[5-9][0-9]* ns OVER$$' $(ECO2_SLEW_BAD).log \
 	  || { echo "eco2-slew-check failed for another reason"; tail -5 $(ECO2_SLEW_BAD).log; exit 1; }
 	@echo "eco2-slew-check: the first mapping failed on the a31oi_1 output as expected"
+
+# The spare-cell check with the change's used spares, and its bad case:
+# the list fails on release 2.1's layout, passes on the change's, and a
+# copy of the change's with a used spare input back on its tie net fails
+.PHONY: eco2-spare-check test-eco2-spare-check
+eco2-spare-check: $(ECO2_FLOW)/final.def $(ECO2_USED)
+	@$(call SPARE_CHECK,$(ECO2_FLOW)/final.def,$(ECO2_USED))
+
+test-eco2-spare-check: $(ECO2_FLOW)/final.def $(ECO2_USED)
+	@$(MAKE) --no-print-directory test-spare-check-used-bad SPARE_USED_BEFORE=$(SPARE_FLOW)/final.def \
+	  SPARE_USED_DEF=$(ECO2_FLOW)/final.def SPARE_USED_LIST=$(ECO2_USED) SPARE_USED_WORK=$(ECO2_BUILD)/spare-used-bad
+
+# The spare report and the mask list, views of the level. The mask list
+# compares release 2.1's GDS with this one layer by layer and fails if a
+# layer below mcon changed; a failed list is removed, so that it is made
+# again.
+$(eval $(call signature_of,eco2_spare_view,$(ECO2_FLOW)/final.def $(ECO2_USED) spares/check_spares.py))
+$(ECO2_VIEWS)/$(DESIGN)_spare_cells.rpt: $(call signature,eco2_spare_view)
+	@mkdir -p $(@D)
+	@set -o pipefail; $(call SPARE_CHECK,$(ECO2_FLOW)/final.def,$(ECO2_USED)) | grep -v '^checked in' > $@ \
+	  || { rm -f $@; exit 1; }
+	@echo "eco2: $@"
+
+$(eval $(call signature_of,eco2_masks,$(SPARE_FLOW)/final.gds $(ECO2_FLOW)/final.gds scripts/compare_masks.py))
+$(ECO2_VIEWS)/$(DESIGN)_masks.rpt: $(call signature,eco2_masks)
+	@mkdir -p $(@D)
+	@$(call MASK_COMPARE,$(SPARE_FLOW)/final.gds,$(ECO2_FLOW)/final.gds,mcon,$@) > $(ECO2_BUILD)/masks.log 2>&1 \
+	  || { tail -20 $(ECO2_BUILD)/masks.log; rm -f $@; echo "eco2: the mask list failed, log in $(ECO2_BUILD)/masks.log"; exit 1; }
+	@tail -2 $(ECO2_BUILD)/masks.log
+
+.PHONY: eco2-mask-check test-eco2-mask-check
+eco2-mask-check: $(ECO2_VIEWS)/$(DESIGN)_masks.rpt
+	@grep -E 'changed below mcon' $(ECO2_BUILD)/masks.log
+
+test-eco2-mask-check:
+	@$(MAKE) --no-print-directory test-mask-list-bad MASK_BAD_BASE=$(SPARE_FLOW)/final.gds MASK_WORK=$(ECO2_BUILD)/masks-bad

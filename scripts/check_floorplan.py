@@ -205,6 +205,7 @@ class Checker:
         self.outputs = outputs
         self.inputs = inputs
         self.spares = None
+        self.leave_out = []
         self.failed = []
         xs = [point[0] for point in layout.die]
         ys = [point[1] for point in layout.die]
@@ -265,6 +266,8 @@ class Checker:
         area = 0.0
         missing = set()
         for name, (master, place) in self.layout.components.items():
+            if any(fnmatch.fnmatchcase(master, pattern) for pattern in self.leave_out):
+                continue
             if master not in self.sizes:
                 missing.add(master)
                 continue
@@ -531,6 +534,8 @@ def main():
                         help="settings files, each later one overriding the earlier")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and SRAMs)")
     parser.add_argument("--spares", help="name pattern of the spare flops, which stay off the chains")
+    parser.add_argument("--leave-out", action="append", default=[],
+                        help="master pattern left out of the utilization, such as the fill of a layout after its final stage")
     options = parser.parse_args()
 
     settings = {}
@@ -546,6 +551,7 @@ def main():
     layout = Def(options.def_file)
     checker = Checker(layout, settings, sizes, outputs, inputs)
     checker.spares = options.spares
+    checker.leave_out = options.leave_out
     for check in (checker.check_die, checker.check_utilization, checker.check_quarter, checker.check_pins,
                   checker.check_orientation, checker.check_channels, checker.check_chains, checker.check_layers):
         try:
