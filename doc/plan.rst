@@ -1038,6 +1038,17 @@ passes over each nearer spare. It wrote:
    bit1_nor: spare_g022_nor0, 92.5 um from _29571_
      passed over spare_g022_nor1 at 76.7 um: taken by bit0_nor
 
+The change takes both inverters and both NOR2 of spare_g022, so the cells
+around it lose their nearest free ones. The spare check, given the change's
+used-spare list, holds the other 2,264 spares tied and open and gives the
+reach of the free ones apart: 658 of 57,975 cells are now farther than
+175 um from a free inverter or NOR2, at most 272.3 um from an inverter and
+266.6 um from a NOR2, all near the AHB slave. Every other kind keeps its
+reach. The next fix there takes spare_g010 or a NAND2 or XOR2 with one
+input on HI as an inverter, and its timing decides. The Spare-cell groups
+table is now written from release 2.2's layout with the used spares
+marked (``make eco2-spare-table``).
+
 ``make test-eco2-choose`` asks for an inverter at spare_g103_inv1 and
 passes only when the script passes over it because its Y pin has no free
 met1 landing. The landing test is a geometric estimate, and the router's

@@ -305,3 +305,9 @@ eco2-mask-check: $(ECO2_VIEWS)/$(DESIGN)_masks.rpt
 
 test-eco2-mask-check:
 	@$(MAKE) --no-print-directory test-mask-list-bad MASK_BAD_BASE=$(SPARE_FLOW)/final.gds MASK_WORK=$(ECO2_BUILD)/masks-bad
+
+# The group table from release 2.2's layout, with its used spares marked,
+# for the next metal-only fix
+.PHONY: eco2-spare-table
+eco2-spare-table: $(ECO2_FLOW)/final.def $(ECO2_USED)
+	@$(MAKE) --no-print-directory spare-table SPARE_DEF=$(ECO2_FLOW)/final.def SPARE_USED=$(ECO2_USED)
