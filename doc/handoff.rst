@@ -151,3 +151,30 @@ signoff`` compares the two. The clock latencies are release 2.0's within
 models, SPEF and hold reports are release 2.1's own, since the
 extraction sees the spares, their tie nets and the 20 nets that the
 router moved.
+
+Release 2.2, the ID value in metal
+----------------------------------
+
+Release 2.2 is release 2.1 with four spares rewired for the grade's own
+ID value (Integration notes, section Release 2.2). Its views are the same
+set under build/eco2/views/, with three of their own:
+
+=============================  =================================================
+File                           Content
+=============================  =================================================
+kayagum_sar_masks.rpt          the mask list: each GDS layer against release
+                               2.1's, changed or not, the XOR area and the area
+                               before and after; fails if a layer below mcon
+                               changed
+kayagum_sar_change.rpt         the used spares with their pins and nets, and
+                               every changed net with its pins, length and layers
+kayagum_sar_spare_cells.rpt    the spare check with the used spares, the free
+                               spares' reach and the area shares
+=============================  =================================================
+
+``make eco2-views`` builds release 2.1's layout first if needed, then the
+change's layout under build/eco2/flow and the views, with the patched
+copy's constraints. kayagum_sar_hold.rpt gives hold per class at every
+corner and mode, as at the earlier releases. The abstract is release
+2.1's in every pin, layer and shape, and the clock latencies are release
+2.1's within 1 ps at every sink.

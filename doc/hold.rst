@@ -336,3 +336,22 @@ under 0.1 ns at ff against 372. Sign-off reads hold as +0.467, +0.228
 and +0.125 ns at ss, tt and ff in func (run record release-2.1). The
 1,599 hold buffers are release 2.0's, and their share is 1.34% of the
 standard-cell area with the spares and 1.38% without.
+
+Release 2.2
+-----------
+
+Release 2.2 rewires four spare cells of release 2.1 and adds no hold
+buffer, and its hold reports under build/eco2/views/ come from the same
+script and classes. The figures here are from the reports that ``make
+eco2-views`` wrote on the working build (layout of 08:15 UTC, reported at
+08:16 UTC on 2026-12-24, run record eco2-layout). Every class keeps
+release 2.1's worst slack within 1 ps at every corner and mode, with one
+exception. The tx outputs' hold at ss moved from +1.601 to +1.697 ns in
+both modes (+0.500 to +0.502 ns at tt in shift), because the ports are
+timed against the register nearest the mean latency and another register
+became that reference. At ff it stays +0.165 ns. One endpoint joined the
+AHB class at each corner, from the class ring_clk to hclk at ss and from
+inside hclk at tt and ff, since its worst hold path now starts at another
+register or input. The changed D pins keep +0.748 and
++0.554 ns of hold at ff by sign-off (Integration notes, section Release
+2.2).

@@ -1068,14 +1068,19 @@ pads of the new contacts lie inside the pins' li1 shapes.
 The router routes the eight changed nets. A net that lost a pin is routed
 anew, and the decode net, which only gains two loads, keeps its wires and
 gets branches. The global route of the change stays on met1 to met3, but
-the detailed router takes a met4 jog where met2 is full. A trial route with
+the detailed router takes a met4 jog of 20 um on ``_08805_`` where met2 is
+full, and ``net46229``, routed anew after losing the B1 pin, gives up its
+158 um met4 run for met2. A trial route with
 met3 as the router's top layer moved every net that has met4 wire (6,026
 nets), so the change's detailed route keeps the grade's met1 to met4. The
 change therefore uses mcon, met1, via, met2, via2, met3, via3 and met4. Only
 via4 and met5, which carry the power grid alone, stay as drawn, and the
 sign-off configuration holds them with the frozen table's ``layers`` key.
 The mask list, a view of the level, compares the two GDS files layer by
-layer (run record release-2.2).
+layer. On the working build it found 8 of 52 layers changed, mcon to
+met4, with an XOR of 0.40 um2 on mcon, 13.6 um2 on met1, 73.9 um2 on met2,
+15.1 um2 on met3 and 53.7 um2 on met4, and none below mcon (run record
+eco2-layout).
 
 Timing and hold
 ~~~~~~~~~~~~~~~
