@@ -117,5 +117,14 @@ input back on its tie net), the mask list, the final netlist's proof and
 the choice script's bad case. The floorplan check first failed at 97.0%, because the
 layout holds release 2.1's fill, and now leaves the fill cells out.
 
-Not run here: the release run from a clean checkout, ``--release``, and
-CI on this commit.
+``make signoff-kayagum_sar_90_eco2`` then ran the sign-off command and all
+of the level's own checks through make on the same build, on commit
+ae7021f: the same 30 checks passed, only ``record`` failed, and every one
+of the 22 own checks passed.
+
+CI ran on a fresh clone of ae7021f with an empty build folder and HOME,
+alone on the machine: 31 of 31 steps passed in 975 s (16 min 15 s),
+under the 20-minute aim, with the new level's steps eco2-synth (10 s),
+eco2-equiv (12 s) and eco2-early (43 s) and the AHB mutants (4 s).
+
+Not run here: the release run from a clean checkout and ``--release``.
