@@ -222,5 +222,5 @@ tools folder. For these runs they were given on the make command line
 on the placed and final netlists and the RTL of every level, not through
 make. ``ahb-pipeline-netlist`` ran through make on releases 2.0 and 2.1.
 The other targets ran through make with the grade's copy made in a
-scratch build folder, because the shared copy was out of date against
+scratch build folder, because the grade's copy in build/grade90 was out of date against
 model files that another change was editing.
