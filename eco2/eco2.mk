@@ -29,6 +29,10 @@ ECO2_FUNC_SDC := $(ECO2_BUILD)/constraints/func.sdc
 ECO2_SHIFT_SDC := $(ECO2_BUILD)/constraints/shift.sdc
 ECO2_SDC_FILES := $(ECO2_FUNC_SDC) $(addprefix $(ECO2_BUILD)/,$(wildcard constraints/environment.sdc constraints/*.tcl))
 
+# The constraints come with the patched copy. Nothing earlier in the layout's
+# prerequisites makes that copy, so a clean build needs this rule.
+$(ECO2_SDC_FILES) $(ECO2_SHIFT_SDC): $(ECO2_DESIGN) ;
+
 eco2-synth: $(ECO2_SYNTH_NETLIST)
 
 $(eval $(call signature_of,eco2_synth,$(ECO2_DESIGN) $(call signature,eco2_copy) tools/synth.tcl))
