@@ -100,7 +100,7 @@ LEVEL_BUILDS_$(DESIGN) := gds $(VIEW_FILES)
 LEVEL_BUILDS_kayagum_sar_eco1 := eco-gds eco-views
 LEVEL_BUILDS_kayagum_sar_90 := grade-gds grade-views eco-views
 LEVEL_BUILDS_kayagum_sar_90_eco1 := spare-gds spare-views grade-views
-LEVEL_BUILDS_kayagum_sar_90_eco2 := eco2-gds eco2-views spare-gds spare-views
+LEVEL_BUILDS_kayagum_sar_90_eco2 := eco2-synth eco2-gds eco2-views spare-gds spare-views
 
 # The sign-off command on one level, with its log, as a recipe line:
 # $(call signoff_level,CONFIG,OUT,LOG); it leaves status=1 unless the
