@@ -218,7 +218,10 @@ test-eco2-check-floorplan: $(ECO2_FLOW)/eco.def
 	  || { echo "check_floorplan failed for another reason"; cat $(ECO2_BUILD)/check_floorplan_fill.log; exit 1; }
 	@echo "check_floorplan: the layout with its fill counted failed as expected"
 
+# Release 2.1's tables come from its own clock-targets check, which a
+# run of this level alone has not made
 eco2-compare-latencies:
+	@test -d $(SPARE_FLOW)/clock_targets || $(MAKE) --no-print-directory clock-targets $(SPARE_LEVEL)
 	python3 spares/compare_latencies.py $(SPARE_FLOW)/clock_targets $(ECO2_FLOW)/clock_targets
 
 eco2-compare-abstract:

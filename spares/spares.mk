@@ -113,7 +113,10 @@ spare-check-floorplan: $(SPARE_FLOW)/eco.def
 
 # Every sink's clock latency against release 2.0's, from the clock-target
 # script's tables of both layouts
+# Release 2.0's tables come from its own clock-targets check, which a
+# run of this level alone has not made
 spare-compare-latencies:
+	@test -d $(GRADE_FLOW)/clock_targets || $(MAKE) --no-print-directory clock-targets $(GRADE_LEVEL)
 	python3 spares/compare_latencies.py $(GRADE_FLOW)/clock_targets $(SPARE_FLOW)/clock_targets
 
 # Its abstract must drop into release 2.0's place
