@@ -342,9 +342,11 @@ Release 2.2
 
 Release 2.2 rewires four spare cells of release 2.1 and adds no hold
 buffer, and its hold reports under build/eco2/views/ come from the same
-script and classes. The figures here are from the reports that ``make
-eco2-views`` wrote on the working build (layout of 08:15 UTC, reported at
-08:16 UTC on 2026-12-24, run record eco2-layout). Every class keeps
+script and classes. The figures here are from the report that the
+clean-checkout release run of commit d076170 wrote (layout of 14:50 UTC,
+reported at 14:52 UTC on 2026-12-24, run record release-2.2), which has
+every figure of the working build's report of run record eco2-layout.
+Every class keeps
 release 2.1's worst slack within 1 ps at every corner and mode, with one
 exception. The tx outputs' hold at ss moved from +1.601 to +1.697 ns in
 both modes (+0.500 to +0.502 ns at tt in shift), because the ports are

@@ -510,8 +510,8 @@ What changes from release 2.1
   175 um (plan, section Metal-only change, release 2.2).
 
 The sign-off command's figures on the two changed D pins, in ns, from the
-level's sign-off on the working build of commit 8872f9e (the release
-run's figures are in run record release-2.2). Every block-wide worst
+levels' sign-off in the clean-checkout release run of commit d076170 (run
+record release-2.2). Every block-wide worst
 figure of its timing report is release 2.1's (setup +0.442 ns func and
 +7.284 ns shift at ss, hold +0.125 ns at ff).
 

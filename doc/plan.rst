@@ -1077,10 +1077,10 @@ change therefore uses mcon, met1, via, met2, via2, met3, via3 and met4. Only
 via4 and met5, which carry the power grid alone, stay as drawn, and the
 sign-off configuration holds them with the frozen table's ``layers`` key.
 The mask list, a view of the level, compares the two GDS files layer by
-layer. On the working build it found 8 of 52 layers changed, mcon to
+layer. On the working build and in the release run it found 8 of 52 layers changed, mcon to
 met4, with an XOR of 0.40 um2 on mcon, 13.6 um2 on met1, 73.9 um2 on met2,
-15.1 um2 on met3 and 53.7 um2 on met4, and none below mcon (run record
-eco2-layout).
+15.1 um2 on met3 and 53.7 um2 on met4, and none below mcon (run records
+eco2-layout and release-2.2).
 
 Timing and hold
 ~~~~~~~~~~~~~~~

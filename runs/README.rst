@@ -59,6 +59,12 @@ release-2.0 (2)    SIGNOFF PASS, --release        +0.443    0.00      +0.125    
 spares-layout      sign-off FAIL, record only     +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
 release-2.1 (1)    SIGNOFF PASS, four levels      +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
 release-2.1 (2)    SIGNOFF PASS, --release        +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
+ahb-cases          simulation only                n/a       n/a       n/a        n/a       n/a    n/a
+eco2-layout (1)    sign-off FAIL, electrical      n/a       n/a       n/a        n/a       0      715,624 um2, 45.8% of the L
+eco2-layout (2)    sign-off FAIL, record only     +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
+release-2.2 (0)    builds, stopped at the route   n/a       n/a       n/a        n/a       n/a    n/a
+release-2.2 (1)    SIGNOFF PASS, five levels      +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
+release-2.2 (2)    SIGNOFF PASS, --release        +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -117,3 +123,13 @@ release-1.0 (2) the release run of the sign-off command on its build. spares-lay
 sign-off of release 2.1's layout in the working build, and release-2.1
 (1) and (2) the four-level ``make signoff`` from a clean checkout of
 df76535 and the release run on its build.
+ahb-cases ran the AHB test's new cases and their mutants on the RTL and
+on the final netlists of releases 1.1 to 2.2, so it has no layout
+figures. The eco2-layout rows are release 2.2's change on the working
+build: the first mapping of bit 1, whose sign-off failed on slew (its
+slacks were not kept), and the mapping that gates B1, whose sign-off
+failed only on ``record``. The change routes only its own nets, so it has
+no overflow figure. release-2.2 (0) is the clean-checkout run of 84d368e
+that stopped in the builds, and release-2.2 (1) and (2) the five-level
+``make signoff`` from a clean checkout of d076170 and the release run on
+its build.

@@ -47,6 +47,22 @@ kayagum_sar_90_eco1,setup_slack_ns,0.442025
 kayagum_sar_90_eco1,synth_cells,32858
 kayagum_sar_90_eco1,timed_endpoints,61479
 kayagum_sar_90_eco1,wire_length_um,4.03115e+06
+kayagum_sar_90_eco2,bench_egress_bits_per_clock,64
+kayagum_sar_90_eco2,bench_ingress_bits_per_clock,64
+kayagum_sar_90_eco2,bench_transit_cycles,3
+kayagum_sar_90_eco2,cell_area_um2,715624
+kayagum_sar_90_eco2,core_area_um2,1.01691e+07
+kayagum_sar_90_eco2,die_area_um2,1.057e+07
+kayagum_sar_90_eco2,excepted_endpoints,13088
+kayagum_sar_90_eco2,exceptions,25
+kayagum_sar_90_eco2,hold_slack_ns,0.125474
+kayagum_sar_90_eco2,max_delays_ns,86.111
+kayagum_sar_90_eco2,period_ns,11.111
+kayagum_sar_90_eco2,power_mw,144.946
+kayagum_sar_90_eco2,setup_slack_ns,0.442025
+kayagum_sar_90_eco2,synth_cells,32472
+kayagum_sar_90_eco2,timed_endpoints,61479
+kayagum_sar_90_eco2,wire_length_um,4.03153e+06
 kayagum_sar_eco1,bench_egress_bits_per_clock,64
 kayagum_sar_eco1,bench_ingress_bits_per_clock,64
 kayagum_sar_eco1,bench_transit_cycles,3
