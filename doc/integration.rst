@@ -130,19 +130,29 @@ in the hand-off views give them.
 Resets
 ------
 
-The four resets (ring_rst_n, hrst_n, rx_rst_n, port_rst_n) are active low
-and may be asserted and released at any time, alone or together. Each is
-synchronized inside the block on assertion and on release, so:
+The four resets (ring_rst_n, hrst_n, rx_rst_n, port_rst_n) are active
+low and may be asserted alone or together. ring_rst_n, rx_rst_n and
+port_rst_n may be asserted and released at any time, because each is
+synchronized inside the block on assertion and on release. hrst_n may
+fall at any time, but as AHB requires of HRESETn it must rise
+synchronously to hclk, within the AHB input budget of 13.3 ns after hclk
+at most and 0 ns at least. The constraints time its release as an hclk
+input, so a release from an asynchronous source is not covered by the
+signed-off timing. The chip must also keep to these rules:
 
 - the domain's clock must run while its reset is asserted;
 - a reset must be held for at least four cycles of the slowest clock
   that it reaches (port_clk for port_rst_n, which also resets the ring
-  side of both FIFOs);
-- the AHB master must not start a transfer before the third rising edge
-  of hclk after hrst_n rises.
+  side of both FIFOs, and for ring_rst_n, which reaches port_clk through
+  the FIFO resets);
+- the AHB master must accept a wait state right after reset.
 
-The interface specification, section Resets, gives what each reset does
-alone. No port accepts a transfer while the logic behind it is in reset.
+A transfer sampled at the first rising edge of hclk after hrst_n rises
+waits one cycle with ``hreadyout`` low and then completes. One that gets
+ERROR there, and every transfer from the second edge on, has no such
+wait. The interface specification, section Resets, gives what each reset
+does alone. No port accepts a transfer while the logic behind it is in
+reset.
 
 Ring
 ----
@@ -215,8 +225,8 @@ Registers).
 - CNT_OUT_DROP counts exactly the packets that port_rst_n cut after their
   first beat and before their last. Release 1.0 could count one more.
 - An AHB transfer in the first hclk cycle after hrst_n rises is taken.
-  It waits one cycle with ``hreadyout`` low and then completes with
-  OKAY. Transfers from the second cycle on have no wait.
+  Unless it gets ERROR, it waits one cycle with ``hreadyout`` low and then
+  completes with OKAY. Transfers from the second cycle on have no wait.
 
 The chip must meet two conditions that release 1.0 did not ask for.
 hrst_n must rise synchronously to hclk, as AHB requires of HRESETn, and

@@ -94,10 +94,10 @@ value of zero and no final inversion, over bits 127:72, most significant
 bit first. It is linear, so setting or clearing the token or monitor bit
 changes it by a constant.
 
-The payload CRC is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1 and a
-start value of 16'hFFFF, taken over the seven 64-bit halves in the order
-0 to 6, each half most significant bit first. Bytes beyond ``length`` are
-sent as zero and are covered.
+The payload CRC is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1, a
+start value of 16'hFFFF and no final inversion, taken over the seven
+64-bit halves in the order 0 to 6, each half most significant bit first.
+Bytes beyond ``length`` are sent as zero and are covered.
 
 An empty slot has ``full`` clear. Its word 0 is fixed: every header bit is
 zero except ``token``, and the CRC is filled in (8'h00 with the token
@@ -126,8 +126,8 @@ saturated at 15.
 While locked, the node checks the fill and the framing at each slot
 boundary:
 
-* under 4 words: it reads nothing for four cycles and sends that gap as
-  one empty slot with the token clear;
+* under 4 words: it reads nothing for four cycles and takes that gap as a
+  received empty slot with the token clear;
 * 13 words or more, and the slot at the read pointer is empty with the
   token clear and the next start follows four words later: it skips that
   slot;
@@ -164,15 +164,15 @@ F + 3 - w words, so the buffer locks with 8 to 11 words held, and a start
 that would lock with more is dropped with its whole slot. Up to three more
 words can wait for the counter's phase, which is why the buffer holds 16.
 
-Every slot whose start is dropped is lost. After an unlock because the
-entry due as word 0 has no ``rx_start``, the search starts in the
-counter's word 3 at that entry, and at the nominal rate with the F that
-``STATUS.FILL`` showed. For example, with ``STATUS.FILL`` at 11 and three
-words without ``rx_start`` ahead of the next slot, the search drops those
-words in words 3, 0 and 1, meets the start in word 2 with F at 11, where
-it would lock with 12, and drops that slot. It meets the next start in
-word 3 with F at 8 and locks, so one slot is lost and ``STATUS.FILL``
-then reads 8.
+Every slot whose start is dropped is lost. After an unlock at a slot
+boundary, for a missing ``rx_start`` or an overrun, the search starts in
+the counter's word 3 at the entry due as word 0, and at the nominal rate
+with the F that ``STATUS.FILL`` showed. For example, with
+``STATUS.FILL`` at 11 and three words without ``rx_start`` ahead of the
+next slot, the search drops those words in words 3, 0 and 1, meets the
+start in word 2 with F at 11, where it would lock with 12, and drops
+that slot. It meets the next start in word 3 with F at 8 and locks, so
+one slot is lost and ``STATUS.FILL`` then reads 8.
 
 Node transit
 ------------
@@ -201,8 +201,8 @@ and the first that matches decides:
    counts one returned cell against its ``dest``, and the slot may take a
    staged cell.
 5. The node is the enabled token master, the slot is full and ``monitor``
-   is set. The cell has passed the master twice. The slot leaves empty and
-   counts one unclaimed cell.
+   is set. The cell has passed the master twice. The slot leaves empty
+   with its token bit kept, and counts one unclaimed cell.
 6. Anything else passes unchanged.
 
 An empty slot passes as it was received, and only the token master
@@ -238,7 +238,8 @@ There must be exactly one on the ring. It owns the token:
 * A token that comes back earlier is removed (the slot leaves with the
   token clear) and counted. The master then removes every token that
   arrives during the next 2R slots, starts a new token, and measures R
-  again.
+  again. ROTATION keeps the last R until R is measured again, and the
+  timeout is 4096 slots until then.
 * When no token has returned for ``TOKEN_TIMEOUT`` times R slots (4096
   slots while R is not yet measured), the master starts a new token and
   counts a regenerated token. A ``TOKEN_TIMEOUT`` of zero turns
@@ -273,8 +274,9 @@ node itself like any other local cell.
 A packet cut by port_rst_n loses the cell that was being built, and the
 sequence number that it had asked for is given to the next cell of the
 same destination and class. A second cut before that can leave one
-number unused. Receivers are not affected, because the next cell of that
-destination and class is a ``first`` cell.
+number unused, and each further cut before that can leave one more.
+Receivers are not affected, because the next cell of that destination
+and class is a ``first`` cell.
 
 Reassembly
 ----------
@@ -301,12 +303,14 @@ leave in the order in which they were sent. Each cell gives seven beats,
 or ``ceil(length / 8)`` for the last cell, with ``tkeep`` as on s_axis.
 ``tid`` is the source, ``tuser[1:0]`` the class and ``tuser[2]`` zero.
 
-A sweep visits one context every ``SWEEP_INTERVAL`` ring_clk cycles (zero
-stops it, and 1 to 3 act as 4, because a context is visited at most once
-per slot). A context whose packet is open and that has received no cell
-in the last two visits of the sweep is freed at the third, its cells are
-returned and one stale context is counted. A cell without a free buffer
-that also fails its payload CRC counts in both counters.
+A sweep visits the contexts in index order (``{source, class}``), from
+context 0 after ring_rst_n, one every ``SWEEP_INTERVAL`` ring_clk cycles
+(zero stops it, and 1 to 3 act as 4, because a context is visited at
+most once per slot). A context whose packet is open and that has
+received no cell in the last two visits of the sweep is freed at the
+third, its cells are returned and one stale context is counted. A cell
+without a free buffer that also fails its payload CRC counts in both
+counters.
 
 Sustained rate
 --------------
@@ -340,9 +344,10 @@ the pin, so the slave samples an address phase at every hclk edge after
 hrst_n rises, the first one included. An OKAY transfer sampled at the
 first edge after hrst_n rose waits one cycle with ``hreadyout`` low,
 because the configuration registers leave reset just after the second
-edge. A transfer sampled from the second edge on does not wait. The
-transfer then completes with OKAY, with the write done or the register
-read. A read returns the register as it was at the end of the address
+edge, and then completes with OKAY, with the write done or the register
+read. An ERROR transfer sampled there gets its two-cycle response
+without the wait. A transfer sampled from the second edge on does not
+wait. A read returns the register as it was at the end of the address
 phase, which for a configuration register is its reset value, or the
 written value when that edge ends a write to the same register. While
 the hclk domain is in reset ``hreadyout`` is high, ``hresp`` is OKAY
@@ -355,8 +360,9 @@ Reset alone    Effect
 ring_rst_n     All ring_clk state: queues, free lists, contexts, sequence
                numbers, staged cells, token state, credit and counters. Both
                FIFOs and the read side of the elastic buffer. The transmit
-               register sends zeros. ``s_axis_tready`` stays low. AHB accesses
-               to ring_clk registers get ERROR. Configuration is kept.
+               register sends zeros, with ``tx_start`` low. ``s_axis_tready``
+               stays low. AHB accesses to ring_clk registers get ERROR.
+               Configuration is kept.
 hrst_n         The configuration registers return to their reset values, so
                the node stops inserting and removing and passes slots. Ring
                state is kept.
@@ -364,28 +370,30 @@ rx_rst_n       The receive register and both sides of the elastic buffer. The
                node unlocks and sends empty slots until it locks again. The
                slot being read when the reset arrives is finished with zero
                words, so a cell in it fails its payload CRC where it is
-               removed (here, if it is local) and is counted there.
+               removed (here, if it is local) and is counted there. It counts
+               no elastic slip.
 port_rst_n     Both FIFOs, the s_axis and m_axis registers. A packet that was
                entering is dropped and counted. A packet whose first beat
                m_axis took before the reset is never sent again. Its rest is
                dropped, its cells are freed and it is counted once in
                CNT_OUT_DROP, unless its last beat was taken too. Complete
                packets that had not started wait in the ready list and leave
-               whole after the reset, in order per source. (Release 1.0 sent
-               a packet again whole when its first beat was taken in about
-               the last two port_clk cycles before the reset.)
+               whole after the reset, in the order of the ready list.
+               (Release 1.0 sent a packet again whole when its first beat was
+               taken in about the last two port_clk cycles before the reset.)
 =============  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is low while the port side is in either port_rst_n or
-ring_rst_n, and for two port_clk cycles after both are released; no new
-beat is loaded into the m_axis register while either is in reset; AHB
-accesses to ring_clk registers end in ERROR while the ring_clk logic is
-in reset, since the slave takes the ring_clk domain's own synchronized
-reset; AHB transfers wait with ``hreadyout`` low after hrst_n as
-described above. (Release 1.0 took the hclk copy of ring_rst_n, which
-lagged the ring_clk logic by about one hclk cycle, so a counter read
-could return OKAY with the cleared value.)
+ring_rst_n, and rises on the third port_clk edge after the later of the
+two pins rises (the fourth when that pin changes within the first
+stage's setup window); no new beat is loaded into the m_axis register
+while either is in reset; AHB accesses to ring_clk registers end in
+ERROR while the ring_clk logic is in reset, since the slave takes the
+ring_clk domain's own synchronized reset; AHB transfers wait with
+``hreadyout`` low after hrst_n as described above. (Release 1.0 took the
+hclk copy of ring_rst_n, which lagged the ring_clk logic by about one
+hclk cycle, so a counter read could return OKAY with the cleared value.)
 
 A port reset takes effect on the ring side in this order. The ring side
 sees the FIFO reset and then the port side's FIFO in reset. Five
@@ -400,24 +408,25 @@ own. The MAC is not reset, so it still sends it.
 
 A packet that was partly sent on m_axis when ring_rst_n was asserted is
 closed without resetting the port side: the beat on offer stays offered
-until it is taken, and one more beat follows with ``tlast`` set,
-``tuser[2]`` set, ``tkeep`` 8'h01 and ``tdata`` zero. The MAC drops the
-packet on ``tuser[2]``. port_rst_n clears the m_axis register, since the
-MAC is reset with it. The beat on offer can be a packet's first beat,
-because AXI4-Stream does not let ``tvalid`` fall before the beat is taken,
-so such a packet starts and closes while the ring side is in reset.
+until it is taken, and one more beat follows with ``tid`` and
+``tuser[1:0]`` of the packet, ``tuser[2]`` set, ``tlast`` set, ``tkeep``
+8'h01 and ``tdata`` zero. The MAC drops the packet on ``tuser[2]``.
+port_rst_n clears the m_axis register, since the MAC is reset with it.
+The beat on offer can be a packet's first beat, because AXI4-Stream does
+not let ``tvalid`` fall before the beat is taken, so such a packet
+starts and closes while the ring side is in reset.
 
 Registers
 ---------
 
 The slave has zero wait states, except after hrst_n (section Resets). A
 read returns data from an hclk register loaded at the end of the address
-phase. Every access acts on the whole
-32-bit register at ``haddr[11:2]``, whatever ``hsize`` says. Writes to
-read-only registers are ignored. Unmapped addresses and accesses to
-ring_clk registers while ring_rst_n is asserted get a two-cycle ERROR
-response. While hrst_n is asserted ``hreadyout`` is high and transfers
-have no effect.
+phase. Every access acts on the whole 32-bit register at
+``haddr[11:2]``, whatever ``hsize`` says. Writes to read-only registers
+are ignored. Bits outside the fields read as zero, and writes to them
+are ignored. Unmapped addresses and accesses to ring_clk registers while
+ring_rst_n is asserted get a two-cycle ERROR response. While hrst_n is
+asserted ``hreadyout`` is high and transfers have no effect.
 
 ==========  ===============  ====  ========  =================================================
 Address     Name             Type  Reset     Fields
@@ -466,8 +475,8 @@ taken before the reset is not counted, however close to it. A packet
 that ring_rst_n cuts is closed on m_axis as described in section Resets
 and not counted, because the reset clears the counter. (Release 1.0
 could count a packet that had closed in the four ring_clk cycles before
-the reset.) TOKEN_SEEN is set when
-a token has passed the node since ring_rst_n.
+the reset.) TOKEN_SEEN is set when a slot has left the node with the
+token bit set since ring_rst_n.
 
 90 MHz grade
 ------------
