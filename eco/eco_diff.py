@@ -11,6 +11,7 @@ from netlist import Netlist, read_liberty, register_base
 
 FLOP_DATA_PINS = ("D", "DE", "RESET_B", "SET_B")
 GATE_PINS = ("GATE", "SCE")
+WHOLE_PINS = ("D", "DE")
 SCAN_OUTPUT = "scan_out"
 
 
@@ -65,6 +66,7 @@ class Patch:
         self.n1 = Netlist(args.new, cells)
         self.d0 = Netlist(args.routed, cells)
         self.prefix = args.prefix
+        self.whole = [re.compile(pattern) for pattern in args.whole]
         # The routed netlist is simulated itself, so that the patch reuses
         # only what it really computes. The scan ports stay free: with
         # scan_mode held low a synchronizer's stage looks like the reset
@@ -143,8 +145,14 @@ class Patch:
             self.mapped[net] = ("net", name)
         return self.mapped[net][1]
 
-    def copy(self, net, cone):
-        """Reference in D0 to the function of N1's net, copying cells as needed"""
+    def is_whole(self, base, pin):
+        """Data pins of the registers whose cones are copied whole. Their
+        resets stay on the release's reset nets."""
+        return pin in WHOLE_PINS and any(pattern.search(base) for pattern in self.whole)
+
+    def copy(self, net, cone, whole=False):
+        """Reference in D0 to the function of N1's net, copying cells as needed.
+        A whole cone reuses no net of D0 but the leaves."""
         if net in self.mapped:
             return self.mapped[net]
         if self.n1.is_leaf(net):
@@ -154,7 +162,7 @@ class Patch:
         # Constants come from a tie cell of their own beside the patch,
         # rather than from a tie net that may lie anywhere
         found = None
-        if net not in self.new_leaves:
+        if net not in self.new_leaves and not whole:
             found = self.existing.get(signature(self.values1[net]))
         constant = not self.values1[net].any() or not (~self.values1[net]).any()
         name, pin = self.n1.drivers[net]
@@ -170,7 +178,7 @@ class Patch:
             self.cells.append((cell, master))
             cone.add(cell)
             for input_pin, input_net in self.n1.input_pins(name):
-                self.connections.append((cell, input_pin, self.copy(input_net, cone)))
+                self.connections.append((cell, input_pin, self.copy(input_net, cone, whole)))
         self.connections.append((cell, pin, ("net", output)))
         return ("net", output)
 
@@ -200,7 +208,7 @@ class Patch:
                     continue
                 same = (cell_type(master0) == cell_type(master1) and pin in pinsd
                         and signature(self.valuesd[pinsd[pin]]) == signature(self.values1[pins1[pin]])
-                        and pins1[pin] not in self.new_leaves)
+                        and pins1[pin] not in self.new_leaves and not self.is_whole(base, pin))
                 if not same:
                     changed.append((base, db_name(self.d0, inst), pin, pins1[pin]))
             if clock_key(self.n0, pins0["CLK"]) != clock_key(self.n1, pins1["CLK"]):
@@ -248,9 +256,11 @@ class Patch:
                 if pin in pins:
                     changed.append((base, db_name(self.n1, name), pin, pins[pin]))
 
+        # Whole cones first, so that no other cone maps their nets to D0's
+        changed.sort(key=lambda item: not self.is_whole(item[0], item[2]))
         for group, inst, pin, net in changed:
             cone = set()
-            reference = self.copy(net, cone)
+            reference = self.copy(net, cone, self.is_whole(group, pin))
             self.endpoints.append((inst, pin, reference))
             self.cones.setdefault(group.split("/")[0], set()).update(cone)
 
@@ -353,6 +363,9 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--whole", action="append", default=[],
+                        help="regular expression of registers whose input cones are copied whole, "
+                             "where random values cannot reach the change")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()

@@ -188,6 +188,17 @@ foreach item $eco_renamed {
 }
 write_chain_list $chains $build/scan_chains.tsv
 
+# Cells that a level resizes, as pairs of name and master in ECO_RESIZE.
+# They are legalized with the new cells.
+if {[info exists ::env(ECO_RESIZE)]} {
+  foreach {name master} $::env(ECO_RESIZE) {
+    set inst [find_inst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend moved_allowed [$inst getName]
+    puts "ECO: $name resized to $master"
+  }
+}
+
 # Only new and retyped cells are legalized. Unchanged cells are locked
 # while the placer runs, and get their own status back after.
 set held {}

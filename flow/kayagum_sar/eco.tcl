@@ -129,6 +129,9 @@ set eco_hold_margin_ns -0.001
 # 5 ps over the 0.5 ns slew limit that this timer met exactly, so design
 # repair keeps a small margin below the limits
 set eco_slew_margin_pct 3
+if {[info exists ::env(ECO_SLEW_MARGIN_PCT)]} {
+  set eco_slew_margin_pct $::env(ECO_SLEW_MARGIN_PCT)
+}
 set eco_cap_margin_pct 3
 set eco_rounds 3
 set round 0
