@@ -266,6 +266,50 @@ the fix now in the plan and the patch.
        port_clk stays, because no ring-only reset existed there.
      - ECO figures in the run record
 
+Release 1.2 review
+------------------
+
+The four mends of release 1.2 (plan, section Release 1.2) were given to
+one reviewer who had no part in them, with the requirements, the plan,
+the interface specification and the RTL patch. It worked the four faults
+and the new drop count by hand and in a simulation of the ingress path at
+random clock phases, and found no serious fault. The rows below are its
+minor findings, all in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - port_rst_n alone for 200 ns after three packets have started on
+       s_axis. The count of packets started and its ring-side copy keep
+       their values through the reset, while section Resets says that
+       both sides of every crossing reset, except the m_axis counts.
+     - minor
+     - The exception names the s_axis counts too.
+     - specification only
+   * - F2
+     - ID read on release 1.1 and on release 1.2 returns 4B530001 in both,
+       and the ID table lists release 1.1 alone.
+     - minor
+     - The table lists release 1.2 and says that it reads as release 1.1.
+     - specification only
+   * - F3
+     - NODE_ID written from 5 to 6 within two ring_clk cycles of a slot
+       that takes a cell. The rule names the decision, not an edge, so a
+       bench cannot predict whether the cell leaves with 5 or 6.
+     - minor
+     - The rule names the ring_clk edge before the one that puts word 0 on
+       tx_data, and the classification one edge earlier.
+     - the bench's monitor checks every inserted cell's source against
+       NODE_ID at its decision, in every run; no run writes NODE_ID within
+       two cycles of a decision
+
 90 MHz grade review
 -------------------
 

@@ -237,6 +237,37 @@ needs no change. An access to a ring_clk register while ring_rst_n is in
 effect still ends in ERROR, now for exactly as long as the ring_clk
 logic is in reset.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is an ECO on the layout of release 1.1, in the same way.
+The outline, the pins and their order, the placement of every cell that
+release 1.1 kept and the clock trees stay. Four rules change at the
+ports, as the interface specification gives them (sections Segmentation,
+Token master and Resets).
+
+- A cell leaves with the node's ID as it is inserted. In release 1.1 it
+  carried the ID that the node had when the cell was cut, which was 0
+  for cells cut after hrst_n alone and before software wrote NODE_ID
+  again, so receivers filed those packets under source 0.
+- The token master holds the first return after a regeneration to the
+  R - 1 rule. With ``TOKEN_TIMEOUT`` 1, release 1.1 took a token that an
+  elastic slip had made one slot late as a rotation of one slot, and then
+  started a token in nearly every slot until MASTER or ENABLE was
+  cleared.
+- In the first slot that a node sends as token master it removes an
+  arriving token. Release 1.1 passed it on in that slot, with
+  ``monitor`` set.
+- CNT_IN_DROP counts every packet that port_rst_n drops on s_axis.
+  Release 1.1 missed a packet whose beats were all still in the ingress
+  FIFO, for example one cut in its first two beats.
+
+The chip needs no change and the software none, but note that software
+no longer has to write NODE_ID before the MAC sends. The 90 MHz grade
+(releases 2.0 to 2.2) has release 1.1's function and keeps all four of
+these faults. The ID register still reads 0x4B530001, as in release
+1.1.
+
 Logic that can never act
 ------------------------
 
@@ -488,7 +519,7 @@ ID values
 ============  ===============  ==========
 Grade         Releases         ID
 ============  ===============  ==========
-75 MHz        1.0, 1.1         0x4B530001
+75 MHz        1.0, 1.1, 1.2    0x4B530001
 90 MHz        2.0, 2.1         0x4B530001
 90 MHz        2.2              0x4B530002
 ============  ===============  ==========

@@ -223,27 +223,33 @@ Token master
 ------------
 
 The token master is the node with ``CTRL.MASTER`` and ``CTRL.ENABLE`` set.
-There must be exactly one on the ring. It owns the token:
+There must be exactly one on the ring. It owns the token. Its counts are
+in the slots that it sends, and the slot that starts a count is slot 0:
 
 * After ring_rst_n, and whenever MASTER and ENABLE become set, it first
-  removes every token that arrives during 4096 slots, because a token from
-  before may still be out. It then starts a token by setting the token
-  bit of the next slot that it sends, and counts slots until the token
-  comes back.
-* The first return after a start sets the rotation length R, shown in
-  ``STATUS.ROTATION``.
-* A later return that comes at least R - 1 slots after the last one is
-  accepted, and sets R to the new count. One slot of tolerance absorbs an
-  elastic slip anywhere on the ring.
+  removes every token that arrives during 4096 slots, from the first slot
+  that it sends as master to slot 4095, because a token from before may
+  still be out. It then starts a token by setting the token bit of slot
+  4096, and counts slots until the token comes back.
+* The first return after a start that follows a removal period sets the
+  rotation length R, shown in ``STATUS.ROTATION``.
+* Any other return that comes at least R - 1 slots after the last start
+  or accepted return is accepted, and sets R to the new count. One slot of
+  tolerance absorbs an elastic slip anywhere on the ring.
 * A token that comes back earlier is removed (the slot leaves with the
   token clear) and counted. The master then removes every token that
-  arrives during the next 2R slots, starts a new token, and measures R
-  again. ROTATION keeps the last R until R is measured again, and the
-  timeout is 4096 slots until then.
-* When no token has returned for ``TOKEN_TIMEOUT`` times R slots (4096
-  slots while R is not yet measured), the master starts a new token and
-  counts a regenerated token. A ``TOKEN_TIMEOUT`` of zero turns
-  regeneration off once R is measured.
+  arrives during the next 2R slots, starts a new token on slot 2R + 1
+  counted from the early token's slot, and measures R again. ROTATION
+  keeps the last R until R is measured again, and the timeout is 4096
+  slots until then.
+* When no token has come back by slot ``TOKEN_TIMEOUT`` times R, counted
+  from the last start or accepted return (slot 4096 while R is not
+  measured), the master starts a new token on that slot and counts a
+  regenerated token. A ``TOKEN_TIMEOUT`` of zero turns regeneration off
+  once R is measured. R stays measured across a regeneration, so the
+  first return after it is held to the R - 1 rule too. For example, with
+  ``TOKEN_TIMEOUT`` 1 a token that an elastic slip makes one slot late
+  arrives in slot 1 after the new start, and it is removed as early.
 * Clearing MASTER or ENABLE clears the master's state and ROTATION.
   Setting them again starts a new token after the 4096-slot removal.
 
@@ -260,7 +266,10 @@ beat but the last has ``tkeep`` all ones, and the last has its low ``n``
 bytes enabled (``n`` from 1 to 8). A packet of ``L`` bytes becomes
 ``ceil(L / 56)`` cells. Cell ``k`` carries bytes ``56k`` to ``56k + 55``,
 ``first`` is set on cell 0 and ``last`` on the final cell, and ``length``
-is the number of bytes that the cell carries. ``source`` is ``NODE_ID``.
+is the number of bytes that the cell carries. ``source`` is ``NODE_ID`` as
+the slot that takes the cell is decided, that is, at the ring_clk edge
+before the one that puts word 0 of the slot on ``tx_data``. The arriving
+slot is classified against ``NODE_ID`` one edge earlier.
 
 The sequence number counts cells per destination and class, starting at
 0 after ring_rst_n and wrapping at 256. Cells to destination ``d`` join
@@ -331,8 +340,8 @@ leaves reset on the second edge of its clock after the pin changes, or on
 the third when the pin changes within the first stage's setup window.
 Below, "in reset" means the logic behind the pin, from that edge. Both
 sides of each crossing are reset while either domain is in reset, except
-the count of packets started and ended on m_axis, which only ring_rst_n
-clears (see port_rst_n below). The clocks must run while their resets
+the counts of packets started and ended on m_axis and of packets started
+and read on s_axis, which only ring_rst_n clears (see port_rst_n below). The clocks must run while their resets
 are asserted, and each reset must be held for at least four cycles of
 the slower clock that it reaches.
 
@@ -372,9 +381,11 @@ rx_rst_n       The receive register and both sides of the elastic buffer. The
                words, so a cell in it fails its payload CRC where it is
                removed (here, if it is local) and is counted there. It counts
                no elastic slip.
-port_rst_n     Both FIFOs, the s_axis and m_axis registers. A packet that was
-               entering is dropped and counted. A packet whose first beat
-               m_axis took before the reset is never sent again. Its rest is
+port_rst_n     Both FIFOs, the s_axis and m_axis registers. A packet that
+               s_axis took in part, or whole but whose cells were not all
+               queued, is dropped and counted in CNT_IN_DROP, within 24
+               ring_clk cycles after port_rst_n falls. A packet whose first
+               beat m_axis took before the reset is never sent again. Its rest is
                dropped, its cells are freed and it is counted once in
                CNT_OUT_DROP, unless its last beat was taken too. Complete
                packets that had not started wait in the ready list and leave
@@ -457,12 +468,12 @@ Address     Name             Type  Reset     Fields
 ==========  ===============  ====  ========  =================================================
 
 ID is fixed by the grade and the release, so that software can tell the
-grades apart from release 2.2 on.
+grades apart from release 2.2 on. Release 1.2 reads as release 1.1.
 
 =============  ======================  ==========
 Grade          Releases                ID
 =============  ======================  ==========
-75 MHz         1.0, 1.1                4B530001
+75 MHz         1.0, 1.1, 1.2           4B530001
 90 MHz         2.0, 2.1                4B530001
 90 MHz         2.2                     4B530002
 =============  ======================  ==========
@@ -485,7 +496,9 @@ The 90 MHz grade is release 1.1's node with ring_clk and rx_clk at 90 MHz
 instead of 75 MHz. It is hardened as a level of its own,
 ``kayagum_sar_90``, and this section calls the 75 MHz level the base
 grade. Everything above holds for the grade, except the clock rates, the
-port budgets and the times that follow from them, which are given here.
+port budgets and the times that follow from them, which are given here,
+and four rules that the grade keeps as release 1.1 had them (section
+Behaviour below).
 
 Clocks
 ~~~~~~
@@ -567,7 +580,16 @@ Behaviour
 ~~~~~~~~~
 
 At the ports the grade behaves as release 1.1 does, cycle for cycle,
-because its RTL is release 1.1's.
+because its RTL is release 1.1's. So four rules above do not hold for the
+grade:
+
+* ``source`` is ``NODE_ID`` as the cell is cut, not as it is inserted.
+* The first return after a regeneration sets R whenever it comes, so with
+  ``TOKEN_TIMEOUT`` 1 a token that is one slot late makes R one slot.
+* In the first slot that the node sends as token master an arriving token
+  passes, and the removal period of 4096 slots starts in the next slot.
+* CNT_IN_DROP misses a packet whose beats were all still in the ingress
+  FIFO or behind its pointer synchronizers when port_rst_n fell.
 
 Times
 ~~~~~

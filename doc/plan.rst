@@ -410,6 +410,125 @@ The RTL's assertions are guarded so that they stay quiet until their
 module's reset has been seen asserted, because a synchronizer that
 starts at 1 from a random state releases a module that was never reset.
 
+Release 1.2
+-----------
+
+Release 1.2 mends four faults of release 1.1 at the ports, as a
+functional ECO on release 1.1's layout in the same way. The RTL and model
+changes are eco/fix_rtl.patch and the new bench tests eco/fix_bench.patch,
+applied after release 1.1's patches, and make builds the copy and its
+layout under build/fix/ (level kayagum_sar_eco2). The interface
+specification gives the mended rules (sections Segmentation, Token master
+and Resets). The 90 MHz grade keeps release 1.1's RTL.
+
+The source of a cell
+~~~~~~~~~~~~~~~~~~~~
+
+In 1.1 seg_writer wrote ``NODE_ID`` into the header as it finished a
+cell, so a cell cut after hrst_n alone, or before software first wrote
+``NODE_ID``, carried source 0 however late it was sent. In 1.2 seg_writer
+writes source 0, and slot_access puts ``NODE_ID`` into the staged cell as
+it captures it, which is on the decision edge of the slot that the cell
+fills. The header CRC is linear, so the ID's CRC columns are XOR-ed into
+the CRC field there, beside the source bits. The insertion decision and
+the transmit register do not change. The returned-cell test of
+slot_classify already compares source with ``NODE_ID`` as the cell comes
+back. ``cfg_node_id`` is an hclk register, and the path to the staged
+cell is timed with 13.333 ns like its other ring_clk loads. The staging
+registers of insert_stage for the source bits lose their loads and go.
+
+The token master
+~~~~~~~~~~~~~~~~
+
+=================  =======================================================
+Signal or state    Change
+=================  =======================================================
+token_early        Also true in MASTER_MEASURE while rotation_valid is
+                   set, that is, after a regeneration, so a return there
+                   before slot R - 1 is removed and counted and starts
+                   the 2R removal, as in MASTER_RUN.
+token_drop         Also true in MASTER_IDLE, the first slot that the node
+                   sends as master.
+purge_count        Loaded with 4095 in MASTER_IDLE, so the removal
+                   period, that slot included, is 4096 slots, and the new
+                   token leaves on slot 4096.
+=================  =======================================================
+
+A regeneration moves MASTER_RUN to MASTER_MEASURE without clearing
+rotation_valid, and only an early token or the start after a removal
+period finds R unmeasured. The early window opens at every start and
+closes on slot R - 2 as before, so a token that the regeneration beat by
+one slot arrives in slot 1 and is removed. The counts, with the slot that
+starts each as slot 0, are:
+
+============================  ==============================  ====================
+Count                         Starts on                       New token on
+============================  ==============================  ====================
+Removal after enable or       the first slot sent as master   slot 4096
+ring_rst_n
+Removal after an early token  the early token's slot          slot 2R + 1
+Time-out, R measured          the last start or accepted      slot TOKEN_TIMEOUT
+                              return                          times R
+Time-out, R not measured      the start after a removal       slot 4096
+============================  ==============================  ====================
+
+A header CRC error in the slot of a start puts it off by one slot, as
+before.
+
+CNT_IN_DROP
+~~~~~~~~~~~
+
+In 1.1 seg_writer counted an ingress drop when the ingress reset reached
+the ring side while it was inside a packet or had a beat waiting. Beats
+that s_axis had taken but that were still in the FIFO, or behind its
+write pointer's synchronizers, were cleared with the FIFO, and their
+packet was lost without a count. In 1.2 the port side counts the packets
+that it starts and the ring side those whose last beat it reads, so that
+the difference after a port reset is the number of packets lost. A
+packet whose last beat seg_writer has read always reaches its queue,
+because the finish stage is not reset by the ingress reset.
+
+=====================  ========  ======================  ================================================
+Register               Clock     Reset                   Change
+=====================  ========  ======================  ================================================
+start_count,           port_clk  ring_rst_n only, the    Counts the first beat of every packet that goes
+start_gray (new)                 reset_sync of release   into the FIFO, in four bits. Kept through
+                                 1.1's m_axis counts     port_rst_n.
+start sync cells and   ring_clk  ring_rst_n only         Two-stage sync_cells of start_gray and of
+live sync (new)                                          ``fifo_up``, the port side's FIFO flag.
+read_count (new)       ring_clk  ring_rst_n only         Counts the last beats that seg_writer reads.
+cut_pending,           ring_clk  ring_rst_n only         Armed once per ingress reset. settle_count runs
+cut_taken,                                               from the first cycle that shows ``fifo_up``
+settle_count (new)                                       low, and two cycles later the difference of the
+                                                         counts is taken and read_count catches up.
+drop_left (new)        ring_clk  ring_rst_n only         Packets still to count, one a cycle into
+                                                         CNT_IN_DROP.
+=====================  ========  ======================  ================================================
+
+At most nine packets can be started and not read, eight with a beat in
+the FIFO and one whose earlier beats seg_writer has read, so four bits
+carry the difference. The port side stops taking beats at the port_clk
+edge that clears ``fifo_up``, and start_gray and the flag each cross two
+stages under the 13.333 ns bound of the crossing constraints, so the
+synchronized count is final one cycle after the flag shows the reset,
+and the difference is taken one cycle later. That is at most about
+100 ns after port_rst_n falls. The port side cannot take the first beat
+of a new packet before the fourth port_clk edge after port_rst_n rises,
+at least 112 ns after it fell, and the ring side sees that count one
+cycle later, so the difference never takes in a packet of after the
+reset. Under ring_rst_n both counts clear, and the FIFO is empty and
+takes no beat until both sides are out of reset. The drop event of
+seg_writer goes, with its beat_waiting register.
+
+Scan and cost
+~~~~~~~~~~~~~
+
+The new flops are scan flops, spliced into their domain's chains as in
+release 1.1. The patch adds 32 flops, removes 12 (the ten source bits of
+insert_stage's two staging registers, beat_waiting and seg_writer's drop
+event), and copies 532 cone cells, most of them the token master's
+counters and the CRC columns of the staged cell (run record fix-layout).
+
 90 MHz grade
 ------------
 
