@@ -61,6 +61,7 @@ include formal/formal.mk
 -include flow/flow.mk
 -include flow/views.mk
 include eco/eco.mk
+include eco/fix.mk
 include grade90/grade90.mk
 include spares/spares.mk
 include eco2/eco2.mk
@@ -84,11 +85,12 @@ early: $(BUILD)/flow/placed.def
 # step runs, and the target fails at the end if one of them failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv, and LEVEL=NAME
 # runs one level alone. Release 1.1's ECO (eco/eco.mk) starts from release
-# 1.0's layout, the 90 MHz grade (grade90/grade90.mk) compares its abstract
-# with release 1.1's, and release 2.1's spares (spares/spares.mk) start from
-# release 2.0's layout, and release 2.2's change (eco2/eco2.mk) starts from
-# release 2.1's, so a level builds the layouts that it needs.
-SIGNOFF_LEVELS := $(DESIGN) kayagum_sar_eco1 kayagum_sar_90 kayagum_sar_90_eco1 kayagum_sar_90_eco2
+# 1.0's layout and release 1.2's (eco/fix.mk) from release 1.1's, the 90 MHz
+# grade (grade90/grade90.mk) compares its abstract with release 1.1's,
+# release 2.1's spares (spares/spares.mk) start from release 2.0's layout,
+# and release 2.2's change (eco2/eco2.mk) starts from release 2.1's, so a
+# level builds the layouts that it needs.
+SIGNOFF_LEVELS := $(DESIGN) kayagum_sar_eco1 kayagum_sar_eco2 kayagum_sar_90 kayagum_sar_90_eco1 kayagum_sar_90_eco2
 LEVEL ?= $(SIGNOFF_LEVELS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
@@ -98,6 +100,7 @@ SIGNOFF_OWN_CHECKS := check-floorplan clock-targets hold-buffers \
 
 LEVEL_BUILDS_$(DESIGN) := gds $(VIEW_FILES)
 LEVEL_BUILDS_kayagum_sar_eco1 := eco-gds eco-views
+LEVEL_BUILDS_kayagum_sar_eco2 := eco-gds fix-synth fix-gds fix-views
 LEVEL_BUILDS_kayagum_sar_90 := grade-gds grade-views eco-views
 LEVEL_BUILDS_kayagum_sar_90_eco1 := spare-gds spare-views grade-views
 LEVEL_BUILDS_kayagum_sar_90_eco2 := eco2-synth eco2-gds eco2-views spare-gds spare-views
@@ -132,6 +135,12 @@ signoff-kayagum_sar_eco1:
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
+signoff-kayagum_sar_eco2:
+	@status=0; \
+	$(call signoff_level,$(FIX_CONFIG),$(FIX_SIGNOFF_OUT),$(BUILD)/signoff-fix.log); \
+	$(MAKE) --no-print-directory fix-own-checks || status=1; \
+	exit $$status
+
 signoff-kayagum_sar_90:
 	@status=0; \
 	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),$(BUILD)/signoff-grade90.log); \
@@ -154,5 +163,6 @@ signoff-kayagum_sar_90_eco2:
 .PHONY: ci
 ci: lint model-test bench synth place test-check-floorplan equiv early scan-shift reset-xcheck test-scan-shift-bad test-reset-xcheck-bad \
   test-clock-targets test-hold-buffers test-hold-report eco-bench eco-synth eco-equiv eco-early \
+  fix-model-test fix-bench fix-synth fix-equiv fix-early \
   grade-bench ahb-pipeline test-ahb-pipeline-bad test-ahb-cases-bad grade-synth grade-equiv grade-early spare-early test-compare-abstracts \
   eco2-synth eco2-equiv eco2-early
