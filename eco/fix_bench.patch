@@ -210,7 +210,7 @@
    // hrst_n for eight hclk cycles, released 1 ns after an hclk edge as AHB
    // requires. The configuration goes back to its reset values.
    task automatic hrst_pulse();
-@@ -1589,6 +1778,176 @@
+@@ -1589,6 +1778,186 @@
      tb_note($sformatf("reset_port: %0d s_axis packets counted as dropped", value));
      read_counter(CNT_OUT_DROP, value);
      tb_note($sformatf("reset_port: %0d m_axis packets counted as cut", value));
@@ -241,6 +241,16 @@
 +    for (int align = 0; align < 5; align++)
 +      for (int low_cycles = 6; low_cycles <= 8; low_cycles++)
 +        port_reset_restart(align, low_cycles, 1.0 + 3.5 * ((align + low_cycles) % 4));
++
++    // Shortest resets, rising 14.5 and 15.5 ns after a port_clk edge. The
++    // next edge then comes soon after the release and s_axis takes the new
++    // packet as early as it can, while a release just after a ring_clk edge
++    // leaves the ring side in reset longest. The cut must be counted before
++    // the new packet's start reaches the ring side.
++    for (int align = 0; align < 5; align++)
++      for (int low_cycles = 4; low_cycles <= 5; low_cycles++)
++        for (int late = 0; late < 2; late++)
++          port_reset_restart(align, low_cycles, 14.5 + late);
 +    drain("reset_port, restarts");
 +    check_counters("reset_port, restarts");
 +  endtask
@@ -387,7 +397,7 @@
    endtask
  
    // Bytes of the packet that m_axis is sending, by the model
-@@ -1725,6 +2084,7 @@
+@@ -1725,6 +2094,7 @@
        "framing": run_framing();
        "slip": run_slip();
        "peak": run_peak();

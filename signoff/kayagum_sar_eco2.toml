@@ -1177,8 +1177,8 @@ except = [
 # has) and from the ECO layout, which added 419 repair cells and 6 antenna
 # diodes, removed 951 gates that drive nothing after the patch, resized 12
 # cells (the clock leaf of eco/fix.mk among them), moved 4 of them and
-# rerouted 2,281 nets (run record fix-layout). Each bound leaves about 15%
-# for a change of the repair.
+# rerouted nets that sign-off counts as 2,924 (run record fix-layout).
+# Each bound leaves about 15% for a change of the repair.
 [[goal]]
 figure = "cells_added"
 max = 1500
@@ -1197,4 +1197,4 @@ max = 5
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2620
+max = 3360
