@@ -99,8 +99,8 @@ SIGNOFF_OWN_CHECKS := check-floorplan clock-targets hold-buffers \
   "scan-shift $(FINAL_NETLIST_CHECKS)" "reset-xcheck $(FINAL_NETLIST_CHECKS)" hold-report lef-readback
 
 LEVEL_BUILDS_$(DESIGN) := gds $(VIEW_FILES)
-LEVEL_BUILDS_kayagum_sar_eco1 := eco-gds eco-views
-LEVEL_BUILDS_kayagum_sar_eco2 := eco-gds fix-synth fix-gds fix-views
+LEVEL_BUILDS_kayagum_sar_eco1 := gds eco-gds eco-views
+LEVEL_BUILDS_kayagum_sar_eco2 := gds eco-gds fix-synth fix-gds fix-views
 LEVEL_BUILDS_kayagum_sar_90 := grade-gds grade-views eco-views
 LEVEL_BUILDS_kayagum_sar_90_eco1 := spare-gds spare-views grade-views
 LEVEL_BUILDS_kayagum_sar_90_eco2 := eco2-synth eco2-gds eco2-views spare-gds spare-views

@@ -65,6 +65,10 @@ eco2-layout (2)    sign-off FAIL, record only     +0.442    0.00      +0.125    
 release-2.2 (0)    builds, stopped at the route   n/a       n/a       n/a        n/a       n/a    n/a
 release-2.2 (1)    SIGNOFF PASS, five levels      +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
 release-2.2 (2)    SIGNOFF PASS, --release        +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
+fix-layout (1)     sign-off FAIL, equiv           +0.365    0.00      +0.121     n/a       0      681,873 um2, 45.4% of the L
+fix-layout (2)     sign-off FAIL, electrical      +0.293    0.00      +0.119     n/a       0      682,099 um2, 45.4% of the L
+fix-layout (3)     sign-off FAIL, frozen          +0.358    0.00      +0.120     n/a       0      681,914 um2, 45.4% of the L
+fix-layout (4)     sign-off FAIL, goals, record   +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -133,3 +137,7 @@ no overflow figure. release-2.2 (0) is the clean-checkout run of 84d368e
 that stopped in the builds, and release-2.2 (1) and (2) the five-level
 ``make signoff`` from a clean checkout of d076170 and the release run on
 its build.
+The fix-layout rows are release 1.2's ECO on release 1.1's layout in the
+working build, four layouts each judged by a full sign-off run of level
+kayagum_sar_eco2. Like release 1.1's ECO it routes only the nets that it
+changes, so it has no overflow figure.
