@@ -92,13 +92,25 @@ Release 1.1
 Release 1.1 is an ECO on release 1.0's layout (Integration notes, section
 Changes in release 1.1), and its views are the same set under
 build/eco/views/, with the same file names. ``make eco-views`` builds
-release 1.0's layout first if needed, then the ECO's layout
-(``make eco-layout``) and its views, with the same view scripts and the
-patched copy's constraints. Release 1.0's views stay under build/views/.
+the ECO's layout (``make eco-layout``) and its views, with the same view
+scripts and the patched copy's constraints, once ``make gds`` has built
+release 1.0's layout. Release 1.0's views stay under build/views/.
 The abstract and the pins are those of release 1.0, since the ECO keeps
 the outline, every pin and the clock trees. The clock latencies move only
 where new flops load a leaf of a tree, by up to 0.114 ns on one port_clk leaf (run record
 eco1-layout).
+
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on release 1.1's layout (Integration notes, section
+Changes in release 1.2), and its views are the same set under
+build/fix/views/. ``make fix-views`` builds them, once ``make gds eco-gds``
+has built releases 1.0 and 1.1. The abstract and the pins are those of
+release 1.1. The clock latencies move where new flops load a leaf and on
+the port_clk leaf that the ECO resizes, whose nine sinks, the latest of
+port_clk, arrive 26 ps earlier in shift mode at ss (run record
+fix-layout).
 
 Release 2.0, the 90 MHz grade
 -----------------------------
