@@ -79,3 +79,19 @@ kayagum_sar_eco1,setup_slack_ns,1.28321
 kayagum_sar_eco1,synth_cells,32076
 kayagum_sar_eco1,timed_endpoints,61485
 kayagum_sar_eco1,wire_length_um,4.05831e+06
+kayagum_sar_eco2,bench_egress_bits_per_clock,64
+kayagum_sar_eco2,bench_ingress_bits_per_clock,64
+kayagum_sar_eco2,bench_transit_cycles,3
+kayagum_sar_eco2,cell_area_um2,682418
+kayagum_sar_eco2,core_area_um2,1.01691e+07
+kayagum_sar_eco2,die_area_um2,1.057e+07
+kayagum_sar_eco2,excepted_endpoints,13194
+kayagum_sar_eco2,exceptions,25
+kayagum_sar_eco2,hold_slack_ns,0.118994
+kayagum_sar_eco2,max_delays_ns,88.333
+kayagum_sar_eco2,period_ns,13.333
+kayagum_sar_eco2,power_mw,122.65
+kayagum_sar_eco2,setup_slack_ns,0.36184
+kayagum_sar_eco2,synth_cells,32275
+kayagum_sar_eco2,timed_endpoints,61625
+kayagum_sar_eco2,wire_length_um,4.1538e+06
