@@ -69,6 +69,7 @@ fix-layout (1)     sign-off FAIL, equiv           +0.365    0.00      +0.121    
 fix-layout (2)     sign-off FAIL, electrical      +0.293    0.00      +0.119     n/a       0      682,099 um2, 45.4% of the L
 fix-layout (3)     sign-off FAIL, frozen          +0.358    0.00      +0.120     n/a       0      681,914 um2, 45.4% of the L
 fix-layout (4)     sign-off FAIL, goals, record   +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
+fix-clean          SIGNOFF PASS, 75 MHz levels    +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -141,3 +142,5 @@ The fix-layout rows are release 1.2's ECO on release 1.1's layout in the
 working build, four layouts each judged by a full sign-off run of level
 kayagum_sar_eco2. Like release 1.1's ECO it routes only the nets that it
 changes, so it has no overflow figure.
+fix-clean is the clean-checkout ``make signoff`` of 6d4a836 for the three
+75 MHz levels; its figures are release 1.2's.
