@@ -33,7 +33,17 @@ Release  final DEF              final netlist
 =======  =====================  =====================
 
 The run wrote level kayagum_sar_eco2's rows of runs/signoff.csv, which
-are committed, and left the other levels' rows as they were.
+are committed (56a65b6), and left the other levels' rows as they were.
+The same clone, pulled to 56a65b6, then ran ``signoff run
+signoff/kayagum_sar_eco2.toml --release -j 13`` on that build, into a
+folder of its own. It took 28 min 33 s::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kayagum_sar_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+and its report.json has verdict PASS, release true and nothing not run.
+The commits between 6d4a836 and 56a65b6 change the build lists of two
+levels in the Makefile, documents and records only.
 
 This is not the release run of release 1.2. A release needs one ``make
 signoff`` of every level, and the three 90 MHz levels did not run here,
