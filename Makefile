@@ -88,8 +88,10 @@ early: $(BUILD)/flow/placed.def
 # 1.0's layout and release 1.2's (eco/fix.mk) from release 1.1's, the 90 MHz
 # grade (grade90/grade90.mk) compares its abstract with release 1.1's,
 # release 2.1's spares (spares/spares.mk) start from release 2.0's layout,
-# and release 2.2's change (eco2/eco2.mk) starts from release 2.1's, so a
-# level builds the layouts that it needs.
+# and release 2.2's change (eco2/eco2.mk) starts from release 2.1's and
+# runs the AHB test on releases 1.1 to 2.2. A level's build list names
+# every layout that it reads, in order, because the inner makes of those
+# layouts give the outer make no rule for their files.
 SIGNOFF_LEVELS := $(DESIGN) kayagum_sar_eco1 kayagum_sar_eco2 kayagum_sar_90 kayagum_sar_90_eco1 kayagum_sar_90_eco2
 LEVEL ?= $(SIGNOFF_LEVELS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
@@ -101,9 +103,9 @@ SIGNOFF_OWN_CHECKS := check-floorplan clock-targets hold-buffers \
 LEVEL_BUILDS_$(DESIGN) := gds $(VIEW_FILES)
 LEVEL_BUILDS_kayagum_sar_eco1 := gds eco-gds eco-views
 LEVEL_BUILDS_kayagum_sar_eco2 := gds eco-gds fix-synth fix-gds fix-views
-LEVEL_BUILDS_kayagum_sar_90 := grade-gds grade-views eco-views
-LEVEL_BUILDS_kayagum_sar_90_eco1 := spare-gds spare-views grade-views
-LEVEL_BUILDS_kayagum_sar_90_eco2 := eco2-synth eco2-gds eco2-views spare-gds spare-views
+LEVEL_BUILDS_kayagum_sar_90 := gds eco-gds eco-views grade-gds grade-views
+LEVEL_BUILDS_kayagum_sar_90_eco1 := grade-gds grade-views spare-gds spare-views
+LEVEL_BUILDS_kayagum_sar_90_eco2 := gds eco-gds grade-gds spare-gds spare-views eco2-synth eco2-gds eco2-views
 
 # The sign-off command on one level, with its log, as a recipe line:
 # $(call signoff_level,CONFIG,OUT,LOG); it leaves status=1 unless the
