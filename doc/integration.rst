@@ -240,11 +240,13 @@ logic is in reset.
 Changes in release 1.2
 ----------------------
 
-Release 1.2 is an ECO on the layout of release 1.1, in the same way.
-The outline, the pins and their order, the placement of every cell that
-release 1.1 kept and the clock trees stay. Four rules change at the
-ports, as the interface specification gives them (sections Segmentation,
-Token master and Resets).
+Release 1.2 is an ECO on the layout of release 1.1, in the same way, and
+is signed off from commit 8ceed81 (run record release-1.2). It is the
+current release of the 75 MHz grade. The outline, the pins and their
+order, the placement of every cell that release 1.1 kept and the clock
+trees stay. Four rules change at the ports, as the interface
+specification gives them (sections Segmentation, Token master and
+Resets).
 
 - A cell leaves with the node's ID as it is inserted. In release 1.1 it
   carried the ID that the node had when the cell was cut, which was 0
@@ -287,8 +289,8 @@ Release 2.0, the 90 MHz grade
 Release 2.0 is the 90 MHz grade, level ``kayagum_sar_90``: release 1.1's
 node with ring_clk and rx_clk at 90 MHz, in release 1.1's outline and
 pins, with a layout of its own. It is signed off from commit 2d650b3
-(run record release-2.0). Release 1.1 stays the 75 MHz release, and a
-chip takes one grade or the other for both of its instances. The
+(run record release-2.0). A chip takes one grade or the other for both
+of its instances. The
 interface specification (section 90 MHz grade) gives the grade's rates,
 budgets and times.
 

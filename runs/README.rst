@@ -70,6 +70,12 @@ fix-layout (2)     sign-off FAIL, electrical      +0.293    0.00      +0.119    
 fix-layout (3)     sign-off FAIL, frozen          +0.358    0.00      +0.120     n/a       0      681,914 um2, 45.4% of the L
 fix-layout (4)     sign-off FAIL, goals, record   +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
 fix-clean          SIGNOFF PASS, 75 MHz levels    +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
+release-1.2 (1)    five PASS, one level killed    +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
+release-1.2 (2)    SIGNOFF PASS, 2.1 again        +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
+release-1.2 (3)    SIGNOFF PASS, --release        +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
+release-1.2 (4)    SIGNOFF PASS, 1.2 alone        +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
+release-1.2 (5)    make stopped, no rule          n/a       n/a       n/a        n/a       n/a    n/a
+release-1.2 (6)    SIGNOFF PASS, 2.2 alone        +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -144,3 +150,11 @@ kayagum_sar_eco2. Like release 1.1's ECO it routes only the nets that it
 changes, so it has no overflow figure.
 fix-clean is the clean-checkout ``make signoff`` of 6d4a836 for the three
 75 MHz levels; its figures are release 1.2's.
+release-1.2 (1) is the six-level ``make signoff`` from a clean checkout
+of 8ceed81, in which the sign-off command of level kayagum_sar_90_eco1
+was killed for lack of memory, (2) that level's sign-off again on the
+same build, and (3) the release run on it. (4) to (6) are ``make signoff
+LEVEL=...`` of one level alone, each from a clean checkout of its own:
+release 1.2 of 8ceed81, release 2.2 of 8ceed81, which stopped in the
+builds, and release 2.2 of 57cdb0c. The WNS and hold columns of (1) and
+(3) are release 1.2's.
