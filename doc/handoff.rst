@@ -113,9 +113,10 @@ port_clk, arrive 26 ps earlier in shift mode at ss (run record
 fix-layout).
 
 The release views are those of the release run (run record
-release-1.2). ``make signoff`` from a clean checkout of commit 8ceed81
-built releases 1.0 and 1.1 and then release 1.2's layout and views, and
-the LEF read-back passed on them.
+release-1.2, run 7). ``make signoff`` from a clean checkout of commit
+f3e5bc7 built releases 1.0 and 1.1 and then release 1.2's layout and
+views, from the same final DEF and netlist, byte for byte, as commit
+8ceed81 builds, and the LEF read-back passed on them.
 
 Release 2.0, the 90 MHz grade
 -----------------------------

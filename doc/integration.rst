@@ -241,8 +241,9 @@ Changes in release 1.2
 ----------------------
 
 Release 1.2 is an ECO on the layout of release 1.1, in the same way, and
-is signed off from commit 8ceed81 (run record release-1.2). It is the
-current release of the 75 MHz grade. The outline, the pins and their
+is built from commit 8ceed81 and signed off by a clean-checkout run of
+commit f3e5bc7, which builds the same layout (run record release-1.2).
+It is the current release of the 75 MHz grade. The outline, the pins and their
 order, the placement of every cell that release 1.1 kept and the clock
 trees stay. Four rules change at the ports, as the interface
 specification gives them (sections Segmentation, Token master and

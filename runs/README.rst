@@ -76,6 +76,10 @@ release-1.2 (3)    SIGNOFF PASS, --release        +0.362    0.00      +0.119    
 release-1.2 (4)    SIGNOFF PASS, 1.2 alone        +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
 release-1.2 (5)    make stopped, no rule          n/a       n/a       n/a        n/a       n/a    n/a
 release-1.2 (6)    SIGNOFF PASS, 2.2 alone        +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
+release-1.2 (7)    SIGNOFF PASS, six levels       +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
+release-1.2 (8)    SIGNOFF PASS, 2.0 alone        +0.443    0.00      +0.125     n/a       0      695,996 um2, 44.9% of the L
+release-1.2 (9)    SIGNOFF PASS, 2.1 alone        +0.442    0.00      +0.125     n/a       0      715,624 um2, 45.8% of the L
+release-1.2 (10)   SIGNOFF PASS, --release        +0.362    0.00      +0.119     n/a       0      682,418 um2, 45.4% of the L
 =================  =============================  ========  ========  =========  ========  =====  =============================
 
 Overflow is that of a global route on met1 to met4. After placement the
@@ -156,5 +160,8 @@ was killed for lack of memory, (2) that level's sign-off again on the
 same build, and (3) the release run on it. (4) to (6) are ``make signoff
 LEVEL=...`` of one level alone, each from a clean checkout of its own:
 release 1.2 of 8ceed81, release 2.2 of 8ceed81, which stopped in the
-builds, and release 2.2 of 57cdb0c. The WNS and hold columns of (1) and
-(3) are release 1.2's.
+builds, and release 2.2 of 57cdb0c. (7) is the six-level ``make
+signoff`` from a clean checkout of f3e5bc7, which passed at all six
+levels by itself, (8) and (9) releases 2.0 and 2.1 alone of f3e5bc7, and
+(10) the release run on (7)'s build. The WNS and hold columns of (1),
+(3), (7) and (10) are release 1.2's.

@@ -3,8 +3,12 @@ release-1.2: the clean-checkout sign-off of all six levels and the release run
 
 Release 1.2 is level kayagum_sar_eco2 of commit 8ceed81: the functional
 ECO on release 1.1's routed layout that mends four faults at the ports
-(plan, section Release 1.2, and run record fix-layout). Three runs on one
-build make it.
+(plan, section Release 1.2, and run record fix-layout). Runs 1 to 6 below
+are of 8ceed81 and 57cdb0c; in run 1 the sign-off command of one level
+was killed for lack of memory. Run 7, of commit f3e5bc7, is the
+clean-checkout ``make signoff`` that passed at all six levels by itself,
+and run 10 the release run on its build (section The runs of commit
+f3e5bc7).
 
 1. ``make signoff RECORD=1 SIGNOFF_CORES=13`` in a fresh clone of
    8ceed81 under /work, beside the locked limits, with an empty build
@@ -243,19 +247,83 @@ taking 0 to 2 s), the new ``token`` run and the new parts of ``reset_h``
 and ``reset_port`` included. It ran on a copy of the rtl/ and tb/ folders
 that the first run had patched under build/fix/.
 
+The runs of commit f3e5bc7
+--------------------------
+
+Commit f3e5bc7 differs from 8ceed81 in the build lists of the 90 MHz
+levels in the Makefile (commit 57cdb0c) and in documents and run records;
+the sources, constraints, layout scripts, patches and sign-off
+configurations are the same. Each run below began in a fresh clone under
+/work, beside the locked limits, with an empty build folder under
+/var/cache and an empty HOME. No run other than these four shared the
+machine.
+
+7. ``make signoff RECORD=1 SIGNOFF_CORES=13``. It built the six levels
+   from synthesis to GDS and views, ran the sign-off command on all six
+   and our own scripts, with their bad cases, on all six layouts, and
+   ended with exit status 0 after 240 minutes 58 seconds. No line of
+   its log says FAILED, and its runs/signoff.csv came out as committed.
+   Runs 8 to 10 shared the machine with it for part of that time, at a
+   lower scheduling priority, which is why it took longer than run 1.
+8. ``make signoff LEVEL=kayagum_sar_90 RECORD=1 SIGNOFF_CORES=4``, at the
+   lowest priority beside run 7: SIGNOFF PASS (30 passed) and every own
+   script of the level passing, exit status 0 after 56 minutes 12
+   seconds.
+9. ``make signoff LEVEL=kayagum_sar_90_eco1 RECORD=1 SIGNOFF_CORES=4``,
+   started once run 8 had ended, also beside run 7: SIGNOFF PASS (30
+   passed) and every own script of the level passing, exit status 0
+   after 57 minutes 31 seconds.
+10. ``signoff run signoff/kayagum_sar_eco2.toml --release -j 6 --out
+    build/signoff-release/kayagum_sar_eco2`` in run 7's clone, on its
+    build, once run 7 had passed release 1.2's level: SIGNOFF PASS (31
+    passed; not applicable: rebuilt, levels, faults), record 18 of 18.
+    Its report.json gives the verdict PASS with release true and no check
+    left out. It took 30 minutes 2 seconds.
+
+Run 7's verdict lines:
+
+::
+
+   SIGNOFF PASS kayagum_sar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kayagum_sar_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kayagum_sar_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kayagum_sar_90: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kayagum_sar_90_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kayagum_sar_90_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   make rc 0 after 14458 s
+
+Our own scripts gave every layout the figures of run 1; on release 1.2's:
+
+::
+
+   PASS utilization: 45.4% of the L-shaped core (7.53 mm2), target 45%
+   PASS chains: 16 chains: ring_clk 811+808+805+811+831+815+814+812+811+812+812, hclk 77, rx_clk 735+735+735, port_clk 789
+   check_floorplan: PASS
+   PASS clock targets: insertion 3.194 ns (limit 3.5), skew 0.319 ns (limit 0.6), ring_clk to hclk gap 0.063 ns (limit 0.3), 2 modes x 3 corners
+   PASS hold buffers: 1261 cells named hold_buffer_*, 8095 um2, 1.19% of 682418 um2 of standard cells (limit 8.0%)
+   SCAN SHIFT PASS: 16 chains, lengths 77 to 831
+   RESET XCHECK PASS: netlist
+   RESET XCHECK PASS: RTL
+   LEF READBACK PASS: 554 pins alike in name, layer, shape and side, every routing layer blocked over the L
+
+Release 1.2's level in run 10 gave the figures of run 3, in its figures
+line: setup slack 0.36184 ns, hold slack 0.11899 ns, 32,275 cells and
+122.65 mW. All twelve final DEF and netlist files of
+run 7 have the sums of the table above, and runs 8 and 9 rebuilt
+releases 2.0 and 2.1 with those sums too.
+
 What was run and what was not
 -----------------------------
 
 Run: the runs above, every own script with its bad cases on all six
-layouts in the first run, and the four-state simulator on release 1.2's
-bench.
+layouts in runs 1 and 7, levels kayagum_sar_eco2, kayagum_sar_90,
+kayagum_sar_90_eco1 and kayagum_sar_90_eco2 each alone from a clean
+checkout (runs 4, 8, 9 and the second run 5), and the four-state
+simulator on release 1.2's bench of run 1.
 
-Not run: one ``make signoff`` that passes at all six levels by itself.
-Release 2.1's sign-off passed only in run 2, on the first run's build,
-with the layouts and reports of the first run. ``make signoff
-LEVEL=kayagum_sar_90`` and ``LEVEL=kayagum_sar_90_eco1`` alone from a
-clean checkout, whose build lists commit 57cdb0c changed too, have not
-run to the end.
+Not run here: levels kayagum_sar and kayagum_sar_eco1 alone, and the
+four-state simulator on run 7's build, whose bench and patches come from
+the same committed files as run 1's.
 
 CI
 --
