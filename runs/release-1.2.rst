@@ -330,5 +330,8 @@ CI
 
 A fresh clone of 57cdb0c ran .ci/run with an empty HOME beside run 2.
 All 36 steps passed in 1,214 s (20 minutes 14 seconds), just over the
-20-minute aim with the sign-off run sharing the machine. The later
-commits change documents and run records only.
+20-minute aim with the sign-off run sharing the machine. A fresh clone
+of 3e9eecf, which adds runs 7 to 10 to the records, ran .ci/run the same
+way alone on the machine: all 36 steps passed in 1,060 s (17 minutes 40
+seconds). The commits after 57cdb0c change documents and run records
+only.
