@@ -173,26 +173,29 @@ pins. scan_en high selects the scan input of every flip-flop and opens
 every clock gate. A load runs as follows:
 
 #. scan_clk low, scan_mode high, the four resets high.
-#. scan_en high, then 812 scan_clk cycles, the length of the longest
-   chain. scan_in is driven between 5 and 20 ns after each rising edge of
-   scan_clk, and scan_out is valid from 30 ns after a rising edge until
-   the next one.
+#. scan_en high, then 831 scan_clk cycles in release 1.2, the length of
+   the longest chain. scan_in is driven between 5 and 20 ns after each
+   rising edge of scan_clk, and scan_out is valid from 30 ns after a
+   rising edge until the next one.
 #. scan_en and scan_mode change only with scan_clk low, because their own
    timing is not checked.
 
 There are 16 chains from scan_in[i] to scan_out[i], each inside one clock
-tree, never ending on a synchronizer's first stage.
+tree, never ending on a synchronizer's first stage. Their lengths in
+release 1.2 are those of the chain check in its release run (run record
+release-1.2).
 
-========  ==========  ================
-Chains    Domain      Flops per chain
-========  ==========  ================
-0 to 10   ring_clk    811 or 812
-11        hclk        78
+========  ==========  =====================================================
+Chains    Domain      Flops per chain, in chain order
+========  ==========  =====================================================
+0 to 10   ring_clk    811, 808, 805, 811, 831, 815, 814, 812, 811, 812, 812
+11        hclk        77
 12 to 14  rx_clk      735
-15        port_clk    777
-========  ==========  ================
+15        port_clk    789
+========  ==========  =====================================================
 
-The flow writes each chain's flops in order to build/flow/scan_chains.tsv,
+The flow writes each chain's flops in order to scan_chains.tsv beside the
+final layout, which for release 1.2 is build/fix/flow/scan_chains.tsv,
 and the scan shift simulation passes through every chain on the final
 netlist.
 
@@ -227,6 +230,12 @@ Registers).
 - An AHB transfer in the first hclk cycle after hrst_n rises is taken.
   Unless it gets ERROR, it waits one cycle with ``hreadyout`` low and then
   completes with OKAY. Transfers from the second cycle on have no wait.
+
+The scan chains keep their count, their domains and their ports, but not
+their lengths and order, because the ECO adds and removes flops in them.
+Release 1.1's chains hold 77 to 813 flops, so a load takes 813 scan_clk
+cycles, and test patterns must be generated again from release 1.1's
+chain list, build/eco/flow/scan_chains.tsv (run record release-1.1).
 
 The chip must meet two conditions that release 1.0 did not ask for.
 hrst_n must rise synchronously to hclk, as AHB requires of HRESETn, and
@@ -265,11 +274,16 @@ Resets).
   Release 1.1 missed a packet whose beats were all still in the ingress
   FIFO, for example one cut in its first two beats.
 
-The chip needs no change and the software none, but note that software
-no longer has to write NODE_ID before the MAC sends. The 90 MHz grade
-(releases 2.0 to 2.2) has release 1.1's function and keeps all four of
-these faults. The ID register still reads 0x4B530001, as in release
-1.1.
+The scan chains keep their count, their domains and their ports, but not
+their lengths and order, because the ECO adds and removes flops in them
+(section Scan), so test patterns must be generated again from release
+1.2's chain list.
+
+The chip needs no other change and the software none, but note that
+software no longer has to write NODE_ID before the MAC sends. The 90 MHz
+grade (releases 2.0 to 2.2) has release 1.1's function and keeps all
+four of these faults. The ID register still reads 0x4B530001, as in
+release 1.1.
 
 Logic that can never act
 ------------------------
@@ -394,9 +408,10 @@ What changes from release 1.1
 - The netlist is synthesized at the grade's periods and has
   32,858 standard cells, where release 1.1 has 32,076.
 - The scan chains keep their count, their domains and their ports, but
-  their order and lengths follow the new placement (77 hclk flops on
-  chain 11, 781 port_clk flops on chain 15). Test patterns must be
-  generated again from the grade's chain list.
+  their order and lengths follow the new placement (ring_clk 811 or 812
+  flops, hclk 77, rx_clk 735 and port_clk 781, so a load takes 812
+  scan_clk cycles). Test patterns must be generated again from the
+  grade's chain list, build/grade90/flow/scan_chains.tsv.
 - Power rises with the clock, and the hold buffers number 1,599 (1.38% of the standard-cell area).
 
 What stays the same

@@ -380,7 +380,12 @@ rx_rst_n       The receive register and both sides of the elastic buffer. The
                slot being read when the reset arrives is finished with zero
                words, so a cell in it fails its payload CRC where it is
                removed (here, if it is local) and is counted there. It counts
-               no elastic slip.
+               no elastic slip, unless the receive side enters reset a
+               ring_clk cycle before the read side (the setup-window case
+               above) and that cycle is the counter's word 2 while the node
+               is locked. The receive side has then cleared the start flags,
+               so the read side finds no ``rx_start`` at the slot boundary,
+               unlocks and counts one slip.
 port_rst_n     Both FIFOs, the s_axis and m_axis registers. A packet that
                s_axis took in part, or whole but whose cells were not all
                queued, is dropped and counted in CNT_IN_DROP, within 24
